@@ -15,7 +15,9 @@ Registers
 The register file sits in the control clock domain (clk_ctrl, 50 MHz) and
 is reached from the host port and from the control processor over one
 32-bit register bus with word addresses. Registers marked static may be
-written only while LINK_CMD is IDLE and the link is down. The link domains
+written only while the link is down, or while LINK_CMD and LINK_STATE are
+both IDLE. LINK_CMD IDLE after a HOLD restarts the link into LINK_STATE IDLE
+with LINK_UP set. The link domains
 take them without synchronization, so a write at any other time gives an
 undefined stream until the next link start. LINK_CFG.AUTO and LINK_CMD are
 the exception. They cross to the core clock together in one handshake, so
@@ -36,7 +38,10 @@ Address Name             Access Reset       Fields
                                             (static)
 0x003   LINK_CMD         RW     0           2:0 STATE (0 IDLE, 1 ALIGN, 2 TPS1, 3 TPS2, 4 TPS3,
                                             5 TPS4, 6 STREAM, 7 HOLD), used when AUTO is clear.
-                                            HOLD stops the link as a loss does
+                                            HOLD stops the link as a loss does. After HOLD
+                                            every lane ends its stream in the same core cycle
+                                            and carries D10.2 until the link clocks stop.
+                                            STOP_POS is the position of the last stream word
 0x004   ALIGN_LEN        RW     1024        31:0 core cycles of card alignment pattern in AUTO, 512
                                             or more (static)
 0x005   TPS1_LEN         RW     256         31:0 core cycles of TPS1 in AUTO (static)
@@ -48,7 +53,10 @@ Address Name             Access Reset       Fields
 0x00A   SKEW2            RW     0           10:0 skew of lane 2 (static)
 0x00B   SKEW3            RW     0           10:0 skew of lane 3 (static)
 0x010   SCHED_CTRL       RW     0           0 RUN, 1 SINGLE, 2 NEXT_HALF, 3 SWITCH (write 1 to
-                                            request, reads 1 while pending), 4 ACTIVE_HALF (RO)
+                                            request a switch to the half named by NEXT_HALF at
+                                            an iteration end; a request while NEXT_HALF names
+                                            the active half is cleared and does nothing, reads
+                                            1 while pending), 4 ACTIVE_HALF (RO)
 0x011   SCHED_COUNT0     RW     0           19:0 events in half 0, up to 524,288 in single mode
 0x012   SCHED_PERIOD0_LO RW     0           Loop period of half 0 in slots, bits 31:0
 0x013   SCHED_PERIOD0_HI RW     0           15:0 loop period bits 47:32
@@ -62,8 +70,10 @@ Address Name             Access Reset       Fields
                                             (1 to 4)
 0x021   TRAIN_OFFSET0    RW     0           19:0 symbol offset from the pattern start
 0x022   TRAIN_MASK0      RW     0           9:0 mask
-0x023   TRAIN_STATUS0    RO     0           2:0 status of the last firing, 3 FIRED, both kept
-                                            when the link goes down
+0x023   TRAIN_STATUS0    RO     0           2:0 status of the last firing, 3 FIRED, both set
+                                            when the entry disarms at its offset or at the end
+                                            of its pattern (NOT_REACHED). A disarm because the
+                                            link went down leaves both unchanged
 0x024   TRAIN_*1         --     --          Entry 1, same layout at 0x024 to 0x027
 0x028   TRAIN_*2         --     --          Entry 2, same layout at 0x028 to 0x02B
 0x02C   TRAIN_*3         --     --          Entry 3, same layout at 0x02C to 0x02F
@@ -239,7 +249,12 @@ Static registers                 write to LINK_CFG, ALIGN_LEN, TPS1_LEN,  The wr
                                  TPS2_LEN or SKEW0 to SKEW3 while the     stream is undefined until the next link
                                  link runs                                start. The testbench asserts on it.
 SCHED_CTRL.SWITCH                write of 1 while a switch is pending     Ignored. Exactly one switch happens, at the
-                                                                          first iteration end after the first request.
+                                                                          first iteration end that the prefetch reads
+                                                                          after the first request. The prefetch runs
+                                                                          ahead of the stream by up to the 512 events
+                                                                          of each lane queue and the events in the
+                                                                          cross-die path, so the switch can reach the
+                                                                          stream that many events later.
 SCHED_CTRL.SWITCH                write of 1 in the cycle in which the     The write requests a new switch, which stays
                                  pending switch completes                 pending.
 Registers of schedule half h     write to SCHED_COUNTh, SCHED_PERIODh or  A CPU write is acknowledged and dropped, and a

@@ -165,7 +165,9 @@ pipeline, so the ring is deep enough while that pipeline is at most
 core cycles back, against one FEC block (20 cycles) and the gearbox FIFO, so
 the builder's pipeline must be at most 138 - 20 - 8 = 110 core cycles. The
 ring is kept through every restart, and the checkpoint at which a stream
-restarts is pushed again when that stream starts.
+restarts is pushed again when that stream starts. A checkpoint reaches the
+ring only once clk_core has run four cycles past its block start, so a stop
+within those cycles restarts at the checkpoint before it.
 
 Events are identified in fetch order by a fetch key, which is the loop
 iteration and the index. The iteration counts the loop ends since the

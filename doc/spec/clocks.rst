@@ -192,7 +192,8 @@ Static configuration
 
 The static registers are read by the link domains without synchronization.
 This is correct only because they are written while the link is down, when
-the receiving domain is in reset or LINK_STATE is IDLE. The crossing is
+the receiving domain is in reset, or while LINK_CMD and LINK_STATE are both
+IDLE. The crossing is
 therefore a false path in the timing model. The testbench asserts that no
 write reaches LINK_CFG, ALIGN_LEN, TPS1_LEN, TPS2_LEN or SKEW0 to SKEW3
 while rst_core_n is released and LINK_STATE is not IDLE. A test that wants

@@ -394,8 +394,9 @@ LINK_RESULT, whose fields are given in the following table.
 ====== ========== ===================================================================
 Bits   Field      Meaning
 ====== ========== ===================================================================
-3:0    RESULT     0 OK, 1 AUX_TIMEOUT, 2 AUX_NACK, 3 AUX_DEFER, 4 LINK_DOWN,
-                  5 WORD_LOCK, 6 CAPABILITY, 7 CLOCK_RECOVERY, 8 EQUALIZATION, 9 LOSS
+3:0    RESULT     0 OK, 1 AUX_TIMEOUT (also a third broken or short reply), 2 AUX_NACK,
+                  3 AUX_DEFER, 4 LINK_DOWN, 5 WORD_LOCK, 6 CAPABILITY, 7 CLOCK_RECOVERY,
+                  8 EQUALIZATION, 9 LOSS
 5:4    TRY        failed tries since the last PLUG or IRQ event, up to 3
 7:6    PATTERN    equalization pattern, 1 TPS2, 2 TPS3, 3 TPS4. In 128b/132b 1
 15:8   TRAININGS  trainings started since rst_ctrl_n, modulo 256
@@ -405,7 +406,9 @@ Bits   Field      Meaning
 ====== ========== ===================================================================
 
 After a failed training the firmware tries again 20 ms later, up to three
-tries for each PLUG or IRQ event. An UNPLUG event sets LINK_CMD to HOLD once
+tries for each PLUG or IRQ event. An IRQ event while a retry waits is
+ignored, and the retry follows 20 ms after the failure. A PLUG event starts
+a training at once. An UNPLUG event sets LINK_CMD to HOLD once
 the firmware has taken control. The link stops as after a loss (section
 *Card Clock Loss*), so the bus goes idle, the schedule keeps its place and
 the stop is logged with a GAP record. No further training starts until the

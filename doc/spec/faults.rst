@@ -77,8 +77,8 @@ therefore held in a list of four training event entries, separate from the
 schedule. An entry names a lane, a training pattern (TPS1 to TPS4), a symbol
 offset counted from the first symbol of that pattern, and a mask. An entry
 is armed by a register write, which is taken only while the link is up. It
-fires at the given offset of the next run of its pattern on its lane and
-then disarms. If the pattern ends before the offset is reached, the entry
+fires at the given offset of the next run of its pattern on its lane that
+starts after the arm, and then disarms. If the pattern ends before the offset is reached, the entry
 disarms with status NOT_REACHED, which is recorded in the last cycle of the
 pattern. Every entry still armed when the link goes down disarms and is
 logged with status NOT_REACHED during the drain of the stop. A training

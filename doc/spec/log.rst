@@ -148,8 +148,9 @@ Bits    Field       Meaning
 124:123 NEW_RATE    LINK_CFG.RATE of the resumed run
 122:91  ITERATION   loop iteration of the checkpoint's fetch key, the key at
                     which the prefetch restarted, as the checkpoint holds it
-90:72   INDEX       index of that key, which may lie one past the end of the
-                    list when the prefetch starts at the next iteration
+90:72   INDEX       index of that key. A key one past the end of the list is
+                    given either as that index or as the next iteration
+                    with INDEX 0
 71      HALF        schedule half that the prefetch reads when the record is
                     built
 70:63   GEN         SCHED_GEN of that half when the record is built

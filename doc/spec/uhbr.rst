@@ -144,7 +144,8 @@ TPS2    16      a SYNC block, then 15 data blocks whose payload is 16 bytes ``8'
 ======= ======= ======================================================================
 
 LINK_CMD values TPS3 and TPS4 send TPS2 in 128b/132b mode, and SKEW0 to
-SKEW3 are not used *(project rules)*. The lane carries TPS1 blocks during
+SKEW3 are not used *(project rules)*. Each change of LINK_CMD among TPS2,
+TPS3 and TPS4 starts TPS2 again from its SYNC block. The lane carries TPS1 blocks during
 ALIGN, while the gear side replaces the bus with the card alignment word.
 
 Positions and fault points

@@ -112,7 +112,6 @@ unit (`runs/ooc-*.md`).
 | clk_core 2.9% over its target on seed 1 | 69.5 MHz; the path runs from the link sequencer through the 128b/132b builder's step decode into the stream sequencer's advance enable, 11.65 ns of it routing (`runs/pnr-13.md`) |
 | clk_ctrl short of a third of margin at full size | 57.0 to 61.5 MHz in run 13 against 68.2 to 78.0 MHz for the log and ring alone; the worst path is the confirmation FIFO's read register enable, mostly routing |
 | 8b/10b resume not complete | not built are the bank at a checkpoint with swaps and half switches taken again (`swap_then_reseat` fails in `make review-failing`: SETTLING is cleared at the stop, so bank 0 accepts a table write), the rule for a key whose activation is done, and the write rule of the replay window; RESUME takes HALF and GEN from the active half (review row RING4), and no case stops across a half switch (RING1) |
-| No RESUME record after a stop with no schedule running | seen in the review cases; the specification asks for one at every restart |
 | 128b/132b resume not built in the RTL | specified and modelled (`LinkUhbrResume`); `uhbr_clock_resume` fails in `make tb-waiting` and the long case `uhbr_reseat` fails, because dp_top restarts the 128b/132b stream at position 0 |
 | Model and specification disagree on the 128b/132b uncertain window | two unit tests written from the specification fail in `make model-test-failing`: the model counts the 24 words back from the confirmation horizon, the specification from the stop |
 | Commanded rate change with schedule drain not built | the firmware matches the card rate at boot only, and a failed training is reported in LINK_RESULT with no fallback to a lower rate |
