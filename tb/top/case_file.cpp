@@ -355,6 +355,18 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                         event.table_set = static_cast<int>(c.table_sets.size());
                         c.table_sets.push_back(set);
                     }
+                } else if (w[3] == "table_word" && (w.size() == 7 || w.size() == 8) && number(w[4], v[0]) &&
+                           v[0] < 2 && number(w[5], v[2]) && v[2] < host::kBankWords &&
+                           host::status_from_name(w[6], &status) &&
+                           (w.size() == 7 || (number(w[7], v[3]) && v[3] <= 0xFFFFFFFF))) {
+                    // A changed word that the port executes would change the
+                    // stream behind the model's back
+                    event.action = Action::HostTableWord;
+                    event.half = static_cast<unsigned>(v[0]);
+                    event.flip = static_cast<uint32_t>(v[3]);
+                    if (event.flip && status == host::OK)
+                        return bad("table_word with changed bits must be refused");
+                    v[0] = v[2];
                 } else if ((w[3] == "banks" || w[3] == "banks_poll") && (w.size() == 5 || w.size() == 6) &&
                            number(w[4], v[1]) && v[1] <= 0xFFFFFFFF &&
                            (w.size() == 5 || (number(w[5], v[2]) && v[2] <= 0xFFFFFFFF))) {
@@ -363,7 +375,8 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                         event.mask = static_cast<uint32_t>(v[2]);
                 } else {
                     return bad("at W host write ADDR VALUE STATUS, read ADDR VALUE [MASK], poll ADDR VALUE [MASK], "
-                               "sched HALF STATUS [unconfirmed], table BANK STATUS [TABLES], swap BANK STATUS, "
+                               "sched HALF STATUS [unconfirmed], table BANK STATUS [TABLES], table_word BANK OFFSET STATUS "
+                               "[FLIP], swap BANK STATUS, "
                                "banks WORD0 [MASK] or banks_poll WORD0 [MASK]");
                 }
                 event.addr = static_cast<uint32_t>(v[0]);

@@ -16,7 +16,7 @@ namespace tb {
 
 enum class Action {
     Reset, Stall, ClockStop, Write, Read,
-    HostWrite, HostRead, HostSched, HostPoll, HostTable, HostSwap, HostBanks, HostBanksPoll, PhyLink,
+    HostWrite, HostRead, HostSched, HostPoll, HostTable, HostTableWord, HostSwap, HostBanks, HostBanksPoll, PhyLink,
     SinkIrq, SinkUnplug
 };
 enum class Domain { Core = 0, Gear = 1, Sram = 2, Ctrl = 3, EthTx = 5, EthRx = 6 };
@@ -36,6 +36,7 @@ struct CaseEvent {
     bool stopped = false;     // register access once the card clock is stopped and the link down
     int rate = -1;            // clock stop: LINK_CFG.RATE of the returning card clock
     int table_set = -1;       // host table writes: entry of Case::table_sets, else the case's tables
+    uint32_t flip = 0;        // one-word table write: bits changed against the bank image
     bool drop = false;        // IRQ_HPD with the lane status lost
 };
 

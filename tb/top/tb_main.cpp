@@ -850,6 +850,27 @@ void queue_table_write(unsigned bank, uint8_t status, int set)
     }
 }
 
+// One word of a bank, as the bank image holds it or with bits changed. The
+// answer names the word, so a refusal at one offset is told from another.
+void queue_table_word(unsigned bank, unsigned offset, uint8_t status, uint32_t flip)
+{
+    Runner &r = *runner;
+    int set = r.bank_set[bank];
+    const dpm::Tables &tables = set < 0 ? r.c.tables : r.c.table_sets[set];
+    uint32_t word = host::bank_words(tables)[offset] ^ flip;
+    queue_op(request_op(make_request(host::TABLE_WRITE, bank << 16 | offset, {word}), expect_status(status),
+                        [bank, offset, status](const host::Response &response) {
+                            if (response.status == status)
+                                return;
+                            char text[160];
+                            std::snprintf(text, sizeof text,
+                                          "TABLE_WRITE of bank %u offset %u at %.1f us: expected %s, got %s", bank,
+                                          offset, now_us(), host::status_name(status),
+                                          host::status_name(response.status));
+                            runner->fail(text);
+                        }));
+}
+
 void queue_swap(unsigned bank, uint8_t status)
 {
     queue_op(request_op(make_request(host::BANK_SWAP, bank), expect_status(status),
@@ -1917,6 +1938,9 @@ void start_case_event(const tb::CaseEvent &event)
         return;
     case tb::Action::HostTable:
         queue_table_write(event.half, event.status, event.table_set);
+        return;
+    case tb::Action::HostTableWord:
+        queue_table_word(event.half, event.addr, event.status, event.flip);
         return;
     case tb::Action::HostSwap:
         queue_swap(event.half, event.status);
