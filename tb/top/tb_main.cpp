@@ -78,6 +78,9 @@ constexpr double kPollLimitUs = 3000;
 constexpr double kLogDrainUs = 400;
 constexpr double kTimeSlackUs = 300;       // log record built to frame received
 constexpr double kFirstCycleUs = 20;
+constexpr double kFrameWaitUs = 100;       // first record of a log frame
+constexpr double kLongestFrameUs = 12.4;   // 1,518 bytes with preamble and gap at 1 Gb/s
+constexpr double kTimeStampUs = 3;         // TIME resolution and the log FIFO crossing
 
 // ============================================================================
 // Run state
@@ -222,6 +225,7 @@ struct Runner {
     uint32_t dropped = 0;
     uint64_t log_records = 0;
     bool gap_seen = false;
+    double frame_wait_worst = 0;        // longest wait of a first record before its frame left
     std::map<std::array<uint64_t, 3>, unsigned> logged;   // lane, index, position
     std::array<bool, 4> has_last_key{};
     std::array<dpm::FetchKey, 4> last_key{};
@@ -1417,6 +1421,30 @@ void check_stop_logs()
     }
 }
 
+// A frame that is not full leaves once its first record has waited
+// kFrameWaitUs. It may queue behind one frame of the longest length, and
+// TIME is stamped a little before the record reaches the frame buffer. The
+// first frame after LOG_START carries what waited for the stream.
+void check_frame_wait(const host::LogFrame &frame, bool first_after_start)
+{
+    Runner &r = *runner;
+    if (frame.records.empty() || first_after_start || r.ctrl_release_us < 0)
+        return;
+    uint32_t now = static_cast<uint32_t>(frame.time_us - r.ctrl_release_us) & 0x7FFF;
+    uint32_t age = (now - frame.records.front().bits(14, 0)) & 0x7FFF;
+    double wire_us = (8 + 14 + 20 + 8 + 16 + 16.0 * frame.records.size() + 4 + 12) * 8e-3;
+    double limit = kFrameWaitUs + wire_us + kLongestFrameUs + kTimeStampUs;
+    r.frame_wait_worst = std::max(r.frame_wait_worst, age - wire_us);
+    if (age <= limit)
+        return;
+    char text[200];
+    std::snprintf(text, sizeof text,
+                  "log: frame LOG_SEQ %u with %zu records left %u us after its first record (TIME %u), more than "
+                  "%.1f us (%.0f us of wait, its own and one longest frame on the wire)",
+                  frame.log_seq, frame.records.size(), age, frame.records.front().bits(14, 0), limit, kFrameWaitUs);
+    r.fail(text);
+}
+
 void process_log()
 {
     Runner &r = *runner;
@@ -1437,6 +1465,7 @@ void process_log()
             swap_acknowledged(frame);
             continue;
         }
+        check_frame_wait(frame, r.log_frames_seen - 1 == r.log_base);
         if (frame.dropped < r.dropped)
             r.fail("log: DROPPED fell from " + std::to_string(r.dropped) + " to " + std::to_string(frame.dropped));
         r.dropped = frame.dropped;
@@ -3147,6 +3176,8 @@ int main(int argc, char **argv)
                     r.eth->cut_frames, static_cast<unsigned long long>(r.host_accesses),
                     static_cast<unsigned long long>(r.sram_writes), r.eth->log_frames.size(),
                     static_cast<unsigned long long>(r.log_records), r.logged.size());
+    if (r.c.log)
+        std::printf("log: longest wait of a first record %.1f us\n", r.frame_wait_worst);
     if (r.counters_read >= 8)
         std::printf("counters: CONFIRM %u %u %u %u, APPLIED %u %u %u %u\n", r.counters[0], r.counters[1],
                     r.counters[2], r.counters[3], r.counters[4], r.counters[5], r.counters[6], r.counters[7]);
