@@ -255,6 +255,14 @@ bool load_case(const std::string &path, Case &out, std::string *error)
         } else if (key == "expect" && count(4, 4) && w[1] == "dpcd" && number(w[2], v[0]) && v[0] <= 0xFFFFF &&
                    number(w[3], v[1]) && v[1] < 256) {
             c.dpcd_values.push_back({static_cast<uint32_t>(v[0]), static_cast<uint8_t>(v[1])});
+        } else if (key == "card_start" && count(3, 3) && (w[1] == "rbr" || w[1] == "hbr") &&
+                   real_number(w[2], r[0]) && r[0] > 0) {
+            c.card_start_rate = w[1] == "rbr" ? 0 : 1;
+            c.card_start_us = r[0];
+        } else if (key == "link_cmd" && count(2, 2) && w[1] == "host") {
+            c.link_cmd_host = true;
+        } else if (key == "phases" && count(2, 2) && w[1] == "measured") {
+            c.phases_measured = true;
         } else if (key == "allow" && count(2, 2) && w[1] == "static_writes") {
             c.static_writes = true;
         } else if (key == "host" && count(2, 2) && (w[1] == "ethernet" || w[1] == "log" || w[1] == "checks")) {
@@ -397,6 +405,18 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                 event.action = Action::SinkUnplug;
                 if (!explicit_after)
                     event.after = After::Resume;
+            } else if (w[2] == "link_cmd" && w.size() == 4 && w[3] == "hold") {
+                if (!c.link_cmd_host)
+                    return bad("link_cmd hold needs link_cmd host first");
+                event.action = Action::Hold;
+                if (!explicit_after)
+                    event.after = After::Resume;
+            } else if (w[2] == "lock_dip" && w.size() == 5 && real_number(w[3], event.length) &&
+                       event.length > 0 && event.length < 10 && (w[4] == "shared" || w[4] == "other")) {
+                event.action = Action::LockDip;
+                event.shared_edge = w[4] == "shared";
+                if (!explicit_after)
+                    event.after = After::Realign;
             } else if (w[2] == "stall" && w.size() == 4 && real_number(w[3], event.length)) {
                 event.action = Action::Stall;
             } else if ((w[2] == "write" || w[2] == "read") && (w.size() == 5 || w.size() == 6) &&
@@ -417,7 +437,8 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                     event.after = After::Resume;
             } else {
                 return bad("at W reset DOMAIN CYCLES, stall CYCLES, clock stop US, write ADDR VALUE, "
-                           "read ADDR VALUE [MASK], phy link up|down, sink irq [lost] or sink unplug US, then "
+                           "read ADDR VALUE [MASK], phy link up|down, sink irq [lost], sink unplug US, link_cmd hold or "
+                           "lock_dip NS shared|other, then "
                            "continue, realign, restart, resume or fresh");
             }
             if (event.stopped && event.action != Action::Write && event.action != Action::Read)
@@ -442,6 +463,10 @@ bool load_case(const std::string &path, Case &out, std::string *error)
             *error = path + ": sink events need a sink";
             return false;
         }
+    if (c.link_cmd_host && (c.sink || c.uhbr || c.card_start_rate >= 0)) {
+        *error = path + ": link_cmd host trains an 8b/10b link without a sink, from the case's rate";
+        return false;
+    }
     if (c.first_half == 1 && (c.ethernet || c.half1 || c.reload)) {
         *error = path + ": first_half 1 loads half 1 through the back door and leaves half 0 empty";
         return false;

@@ -17,7 +17,7 @@ namespace tb {
 enum class Action {
     Reset, Stall, ClockStop, Write, Read,
     HostWrite, HostRead, HostSched, HostPoll, HostTable, HostTableWord, HostSwap, HostBanks, HostBanksPoll, PhyLink,
-    SinkIrq, SinkUnplug
+    SinkIrq, SinkUnplug, Hold, LockDip
 };
 enum class Domain { Core = 0, Gear = 1, Sram = 2, Ctrl = 3, EthTx = 5, EthRx = 6 };
 
@@ -38,6 +38,7 @@ struct CaseEvent {
     int table_set = -1;       // host table writes: entry of Case::table_sets, else the case's tables
     uint32_t flip = 0;        // one-word table write: bits changed against the bank image
     bool drop = false;        // IRQ_HPD with the lane status lost
+    bool shared_edge = false; // lock dip: on a clk_sram edge shared with clk_ctrl
 };
 
 // A property that the fault-free code at an event's slot must have
@@ -90,6 +91,12 @@ struct Case {
     std::vector<CaseEvent> events;
     std::vector<CodeRequirement> requirements;
     std::vector<SinkExpectation> sink_counts;
+
+    // Link bring-up other than by AUTO alone
+    int card_start_rate = -1;     // card clock rate at the start, when not that of LINK_CFG
+    double card_start_us = 0;     // after which LINK_CFG.RATE is written with it
+    bool link_cmd_host = false;   // AUTO clear, the testbench trains over LINK_CMD
+    bool phases_measured = false; // phase lengths from the link states, as under LINK_CMD
 
     // Sink on AUX and hot-plug, and the firmware's training outcome
     bool sink = false;

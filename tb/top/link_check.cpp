@@ -118,6 +118,7 @@ void LinkCheck::align_end(uint64_t align_words, uint64_t after_lock)
     report_margin_ = after_lock;
     ++segments_;
     words_ = 0;
+    segment_mismatches_ = 0;
 
     if (after_lock < CardModel::kReportWords)
         fail("card locked " + std::to_string(after_lock) +
@@ -621,12 +622,15 @@ void LinkCheck::compare(uint64_t w, const PairWord &word)
         for (unsigned slot = 0; slot < 4; ++slot) {
             if (got[lane][slot] == expect.code[lane][slot])
                 continue;
-            if (++mismatches_ <= kMaxMismatchReports) {
-                char text[160];
+            // The first mismatch of every segment is reported, so a later
+            // segment is not hidden behind an earlier one
+            bool first = segment_mismatches_++ == 0;
+            if (++mismatches_ <= kMaxMismatchReports || first) {
+                char text[180];
                 std::snprintf(text, sizeof text,
-                              "model mismatch: bus cycle %llu (word %llu after ALIGN), lane %u, slot %u: "
-                              "expected %03X, got %03X",
-                              static_cast<unsigned long long>(cycle),
+                              "model mismatch: segment %llu, bus cycle %llu (word %llu after ALIGN), lane %u, "
+                              "slot %u: expected %03X, got %03X",
+                              static_cast<unsigned long long>(segments_), static_cast<unsigned long long>(cycle),
                               static_cast<unsigned long long>(w), lane, slot,
                               expect.code[lane][slot], got[lane][slot]);
                 fail(text);

@@ -202,6 +202,7 @@ private:
     uint64_t sink_codes_ = 0;
     uint64_t sink_faults_ = 0;
     uint64_t mismatches_ = 0;
+    uint64_t segment_mismatches_ = 0;
     std::vector<std::string> messages_;
 };
 

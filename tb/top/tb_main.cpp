@@ -42,6 +42,7 @@ constexpr double kStoppedPollPs = 1000.0;
 constexpr uint32_t kRegId = 0x000;
 constexpr uint32_t kRegStatus = 0x001;
 constexpr uint32_t kRegLinkCfg = 0x002;
+constexpr uint32_t kRegLinkCmd = 0x003;
 constexpr uint32_t kRegAlignLen = 0x004;
 constexpr uint32_t kRegTps1Len = 0x005;
 constexpr uint32_t kRegTps2Len = 0x006;
@@ -66,7 +67,12 @@ constexpr unsigned kBringUpCycles = 25000;   // ctrl cycles, 500 us
 constexpr uint64_t kQuietWords = 64;
 constexpr uint64_t kStallLimit = 30000;      // ctrl cycles, 600 us
 constexpr unsigned kForceStall = 4;
+constexpr unsigned kForceLockDip = 7;
+constexpr unsigned kForceDipShared = 8;
 constexpr uint64_t kSinkSettleWords = 4000;  // after a training, until the firmware has reported it
+constexpr double kLockTimeoutUs = 65535 / 50.0;   // link PLL lock timeout, clk_ctrl cycles
+constexpr uint64_t kReportWords = 80;        // card lock to its word lock report, with margin
+constexpr double kControlsUs = 1;            // clock-primitive control to link control's reaction
 
 // Ethernet host
 constexpr double kRxcHz = 125e6;
@@ -317,6 +323,26 @@ struct Runner {
     int active_set = -1;                           // table set of the active bank
     size_t swaps_taken = 0;                        // swaps the core reported
 
+    // Card clock at another rate than LINK_CFG at the start
+    double card_start_ps = -1;
+    bool start_rate_written = false;
+    double start_rate_us = 0;
+
+    // Training over LINK_CMD by the testbench as the host
+    enum class HostTrain { Off, Align, Tps1, Tps2, Stream, Hold, Loss };
+    HostTrain host_train = HostTrain::Off;
+    bool card_locked = false;
+    double train_next_us = 0;
+    unsigned link_state = 0;
+
+    // Clock-primitive controls against link control
+    bool eclk_hold = false, gearing_hold = false, core_clock_run = false, link_up = false;
+    double control_moved_us = -1;
+    std::string control_moved;
+    uint64_t lock_dips = 0;
+    uint64_t dips_done = 0;
+    double dip_width_ps = 0;
+
     void fail(const std::string &text)
     {
         ++failures;
@@ -326,6 +352,8 @@ struct Runner {
 };
 
 Runner *runner = nullptr;
+bool core_running = false;
+uint32_t link_cfg_written = 0x9;
 
 double now_us()
 {
@@ -1746,7 +1774,8 @@ void configure()
         const char *name;
     };
     std::vector<Write> writes = {
-        {kRegLinkCfg, (c.uhbr ? 2u : c.rbr ? 0u : 1u) | (config.fec ? 4u : 0u) | (c.sink ? 0u : 8u), 0xF, "LINK_CFG"},
+        {kRegLinkCfg, (c.uhbr ? 2u : c.rbr ? 0u : 1u) | (config.fec ? 4u : 0u) | (c.sink || c.link_cmd_host ? 0u : 8u),
+         0xF, "LINK_CFG"},
         {kRegAlignLen, config.align_len, 0xFFFF, "ALIGN_LEN"},
         {kRegTps1Len, config.tps1_len, 0xFFFF, "TPS1_LEN"},
         {kRegTps2Len, config.tps2_len, 0xFFFF, "TPS2_LEN"},
@@ -1876,6 +1905,77 @@ void check_counters(uint64_t from_word, uint64_t to_word)
     }
 }
 
+// The card clock runs at another rate than LINK_CFG.RATE names. The link
+// must stay down until the host writes the card's rate, and then come up
+// within two lock timeouts.
+void run_card_start()
+{
+    Runner &r = *runner;
+    const tb::Case &c = r.c;
+    if (c.card_start_rate < 0)
+        return;
+    if (!r.start_rate_written && now_us() * 1e6 >= r.card_start_ps + c.card_start_us * 1e6) {
+        r.start_rate_written = true;
+        r.start_rate_us = now_us();
+        expect_read(kRegStatus, 0x01, 0x05, "STATUS before LINK_CFG.RATE is written with the card's rate");
+        queue_write(kRegLinkCfg, static_cast<uint32_t>(c.card_start_rate) | (c.config.fec ? 4u : 0u) | 8u);
+        r.rate_code = static_cast<unsigned>(c.card_start_rate);
+    }
+    if (r.start_rate_written && r.total_words == 0 && now_us() > r.start_rate_us + 2 * kLockTimeoutUs) {
+        char text[160];
+        std::snprintf(text, sizeof text,
+                      "link still down %.0f us after LINK_CFG.RATE was written with the card clock's rate at %.1f us",
+                      now_us() - r.start_rate_us, r.start_rate_us);
+        r.fail(text);
+        r.stage = Stage::Done;
+    }
+}
+
+// As a host would: ALIGN, TPS1 once the card reports word lock, TPS2 and
+// STREAM after TPS1_LEN and TPS2_LEN. After a loss LOSS_SEEN is cleared and
+// ALIGN set before the link restarts, after HOLD once the link is down.
+void run_host_training()
+{
+    Runner &r = *runner;
+    double now = now_us();
+    double cycle_us = 2e6 / r.card_hz;
+    switch (r.host_train) {
+    case Runner::HostTrain::Align:
+        if (r.card_locked && now >= r.train_next_us) {
+            queue_write(kRegLinkCmd, 2);
+            r.train_next_us = now + r.c.config.tps1_len * cycle_us;
+            r.host_train = Runner::HostTrain::Tps1;
+        }
+        break;
+    case Runner::HostTrain::Tps1:
+        if (now >= r.train_next_us) {
+            queue_write(kRegLinkCmd, 3);
+            r.train_next_us = now + r.c.config.tps2_len * cycle_us;
+            r.host_train = Runner::HostTrain::Tps2;
+        }
+        break;
+    case Runner::HostTrain::Tps2:
+        if (now >= r.train_next_us) {
+            queue_write(kRegLinkCmd, 6);
+            r.host_train = Runner::HostTrain::Stream;
+        }
+        break;
+    case Runner::HostTrain::Hold:
+    case Runner::HostTrain::Loss:
+        if (!core_running && !r.stop_requested && !r.active && r.queue.empty()) {
+            if (r.host_train == Runner::HostTrain::Loss)
+                queue_write(kRegStatus, 0x80);
+            queue_write(kRegLinkCmd, 1);
+            r.card_locked = false;
+            r.host_train = Runner::HostTrain::Align;
+        }
+        break;
+    case Runner::HostTrain::Off:
+    case Runner::HostTrain::Stream:
+        break;
+    }
+}
+
 void start_case_event(const tb::CaseEvent &event)
 {
     Runner &r = *runner;
@@ -1918,6 +2018,8 @@ void start_case_event(const tb::CaseEvent &event)
         ++r.stops;
         r.stop_requested = true;
         r.stop_length_us = event.length;
+        if (r.c.link_cmd_host)
+            r.host_train = Runner::HostTrain::Loss;
         if (r.c.rearm) {
             r.rearm_pending = true;
             r.rearm_saw_down = false;
@@ -1933,6 +2035,17 @@ void start_case_event(const tb::CaseEvent &event)
             write.value = static_cast<uint32_t>(event.rate) | (r.c.config.fec ? 4u : 0u) | 8u;
             r.deferred.push_back(write);
         }
+        break;
+    case tb::Action::Hold:
+        queue_write(kRegLinkCmd, 7);
+        r.host_train = Runner::HostTrain::Hold;
+        break;
+    case tb::Action::LockDip:
+        ++r.lock_dips;
+        r.dip_width_ps = event.length * 1e3;
+        r.forces = (r.forces & ~(1u << kForceDipShared)) | 1u << kForceLockDip |
+                   (event.shared_edge ? 1u << kForceDipShared : 0u);
+        r.timed.push_back({kForceLockDip, r.ctrl_cycles + 4, tb::Domain::Core, false});
         break;
     case tb::Action::Write:
     case tb::Action::Read:
@@ -2392,14 +2505,19 @@ extern "C" void tb_seek_check(svBit held, long long seen, long long before)
 // link runs. The host side is checked in tb_ctrl_tick as its writes are acked.
 namespace {
 
-bool core_running = false;
 uint32_t armed_entries = 0;
 std::array<uint64_t, 4> armed_fields{};
 
-void check_write(uint32_t addr, const char *master)
+// LINK_CFG.AUTO crosses with LINK_CMD, so a back-door write of LINK_CFG
+// that changes AUTO alone may come while the link runs
+void check_write(uint32_t addr, const char *master, int64_t data = -1)
 {
     Runner &r = *runner;
     bool is_static = addr == 0x002 || (addr >= 0x004 && addr <= 0x006) || (addr >= 0x008 && addr <= 0x00B);
+    if (addr == kRegLinkCfg && data >= 0) {
+        is_static = is_static && ((static_cast<uint32_t>(data) ^ link_cfg_written) & 0xF) != 0x8;
+        link_cfg_written = static_cast<uint32_t>(data);
+    }
     char text[128];
     if (is_static && core_running && !r.c.static_writes) {
         std::snprintf(text, sizeof text, "%s wrote static register 0x%03X while the link runs", master, addr);
@@ -2454,7 +2572,7 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
             r.active = false;
             r.gap = 1;
             if (r.current.write)
-                check_write(r.current.addr, "host");
+                check_write(r.current.addr, "host", r.current.data);
             if (r.current.done)
                 r.current.done(static_cast<uint32_t>(rdata));
             if (r.after_reset_read && !r.current.write) {
@@ -2486,6 +2604,14 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
         r.wait = 0;
     } else if (ack) {
         r.fail("register port acknowledged with no request");
+    }
+
+    if (r.control_moved_us >= 0 && now_us() > r.control_moved_us + kControlsUs) {
+        char text[200];
+        std::snprintf(text, sizeof text, "%s at %.4f us while link control stayed up (link_up still high %.1f us later)",
+                      r.control_moved.c_str(), r.control_moved_us, kControlsUs);
+        r.fail(text);
+        r.control_moved_us = -1;
     }
 
     // Timed forces end; the first cycle after a reset carries an access
@@ -2558,6 +2684,13 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
     case Stage::Start:
         if (!r.card_running)
             r.card_restart_ps = 1;
+        if (r.card_start_ps < 0)
+            r.card_start_ps = now_us() * 1e6;
+        if (r.c.link_cmd_host) {
+            queue_write(kRegLinkCmd, 1);
+            r.host_train = Runner::HostTrain::Align;
+            r.card_locked = false;
+        }
         r.segments_at_start = r.check->segments();
         r.stage = r.c.train.empty() ? Stage::Run : Stage::LinkUp;
         break;
@@ -2588,14 +2721,16 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
         break;
     case Stage::Run:
         // Watchdog: words must keep coming unless the card clock is stopped
-        if (r.total_words != r.last_words || !r.card_running || !r.timed.empty() || (r.sink && r.sink->training())) {
+        if (r.total_words != r.last_words || !r.card_running || !r.timed.empty() || (r.sink && r.sink->training()) ||
+            (r.c.card_start_rate >= 0 && r.total_words == 0)) {
             r.last_words = r.total_words;
             r.last_progress = r.ctrl_cycles;
         } else if (r.ctrl_cycles > r.last_progress + kStallLimit) {
             static const char *const states[] = {"idle", "hunting", "aligning", "in data"};
+            static const char *const link_states[] = {"IDLE", "ALIGN", "TPS1", "TPS2", "TPS3", "TPS4", "STREAM", "7"};
             r.fail("no bus word for " + std::to_string(kStallLimit) + " ctrl cycles after " +
                    std::to_string(r.total_words) + " words, card " +
-                   states[static_cast<int>(r.card->state())]);
+                   states[static_cast<int>(r.card->state())] + ", link state " + link_states[r.link_state & 7]);
             r.stage = Stage::Done;
             break;
         }
@@ -2627,6 +2762,9 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
                           r.idle_us, r.replug_us);
             r.notes.push_back(text);
         }
+
+        run_card_start();
+        run_host_training();
 
         // With a sink the words of a case count from the first trained
         // segment that the model follows
@@ -2736,8 +2874,46 @@ extern "C" void tb_sink_pins(double now, svBit *aux, svBit *hpd, double *hold)
     *hold = wait;
 }
 
+// Every clock-primitive control that link control does not command must
+// make link control leave S_UP, or the link would run on a moved clock
+extern "C" void tb_clock_controls(double now, svBit eclk_hold, svBit gearing_hold, svBit core_clock_run,
+                                  svBit link_up)
+{
+    Runner &r = *runner;
+    const char *moved = eclk_hold && !r.eclk_hold              ? "eclk_hold asserted"
+                      : gearing_hold && !r.gearing_hold        ? "gearing_hold asserted"
+                      : !core_clock_run && r.core_clock_run    ? "core_clock_run released"
+                                                               : nullptr;
+    if (moved && link_up && r.control_moved_us < 0) {
+        r.control_moved_us = now * 1e-6;
+        r.control_moved = moved;
+    }
+    if (!link_up)
+        r.control_moved_us = -1;
+    r.eclk_hold = eclk_hold;
+    r.gearing_hold = gearing_hold;
+    r.core_clock_run = core_clock_run;
+    r.link_up = link_up;
+}
+
+extern "C" double tb_lock_dip_width()
+{
+    return runner->dip_width_ps;
+}
+
+extern "C" void tb_lock_dip(double now)
+{
+    Runner &r = *runner;
+    ++r.dips_done;
+    char text[96];
+    std::snprintf(text, sizeof text, "LOCK of the selected link PLL low for %.1f ns at %.4f us", r.dip_width_ps * 1e-3,
+                  now * 1e-6);
+    r.notes.push_back(text);
+}
+
 extern "C" void tb_link_state(unsigned int cycle, unsigned int state)
 {
+    runner->link_state = state;
     if (runner->check)
         runner->check->state_change(cycle, state);
 }
@@ -2877,14 +3053,16 @@ int main(int argc, char **argv)
     setup.schedule = r.c.schedule;
     setup.train = r.c.train;
     setup.rearm = r.c.rearm;
-    setup.trained = r.c.sink;
+    setup.trained = r.c.sink || r.c.link_cmd_host || r.c.phases_measured;
     setup.positions = (r.c.uhbr ? 32 : 8) * (r.c.words + 65536);
     setup.resume = std::any_of(r.c.events.begin(), r.c.events.end(), [](const tb::CaseEvent &event) {
         return (event.action == tb::Action::ClockStop || event.action == tb::Action::SinkUnplug ||
-                event.action == tb::Action::SinkIrq) &&
+                event.action == tb::Action::SinkIrq || event.action == tb::Action::Hold) &&
                event.after == tb::After::Resume;
     });
     r.card_hz = r.c.uhbr ? kCardUhbrHz : r.c.rbr ? kCardRbrHz : kCardHz;
+    if (r.c.card_start_rate >= 0)
+        r.card_hz = r.c.card_start_rate == 0 ? kCardRbrHz : kCardHz;
     r.rate_code = r.c.uhbr ? 2 : r.c.rbr ? 0 : 1;
     r.quarter_ps = 1e12 / r.card_hz / 4;
     try {
@@ -2962,6 +3140,12 @@ int main(int argc, char **argv)
             runner->stream_start_us.back() = now_us();
         }
     };
+    auto locked = listener.locked;
+    listener.locked = [locked](uint64_t sample) {
+        runner->card_locked = true;
+        runner->train_next_us = now_us() + kReportWords * 2e6 / runner->card_hz;
+        locked(sample);
+    };
     auto lost = listener.lost;
     listener.lost = [lost](const std::string &why) {
         Runner &run = *runner;
@@ -2989,6 +3173,8 @@ int main(int argc, char **argv)
             timeout_us += event.action == tb::Action::ClockStop ? 2 * event.length + 600 : 200;
         if (r.c.ethernet)
             timeout_us += 1000 + 20 * r.schedule_words.size() / 2 / host::kMaxEvents;
+        if (r.c.card_start_rate >= 0)
+            timeout_us += r.c.card_start_us + 2 * kLockTimeoutUs;
     }
 
     std::unique_ptr<Vtb_top> top(new Vtb_top(context.get()));
@@ -3010,6 +3196,8 @@ int main(int argc, char **argv)
     // ------------------------------------------------------------------------
     // Verdict
     // ------------------------------------------------------------------------
+    if (r.dips_done != r.lock_dips)
+        r.fail("lock dips: " + std::to_string(r.lock_dips) + " requested, " + std::to_string(r.dips_done) + " applied");
     if (timed_out)
         r.fail("time-out at " + std::to_string(timeout_us) + " us in " + stage_name(r.stage) + " after " +
                std::to_string(r.total_words) + " words");

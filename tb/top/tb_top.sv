@@ -534,6 +534,34 @@ module tb_top;
 `endif
 
   // ==========================================================================
+  // Lock dip and clock-primitive controls
+  // ==========================================================================
+`ifndef TB_NO_CHECKPOINTS
+  import "DPI-C" function void tb_clock_controls(input real now, input bit eclk_hold, input bit gearing_hold,
+                                                 input bit core_clock_run, input bit link_up);
+  import "DPI-C" function real tb_lock_dip_width();
+  import "DPI-C" function void tb_lock_dip(input real now);
+
+  always @(u_dut.eclk_hold or u_dut.gearing_hold or u_dut.core_clock_run or u_dut.link_up)
+    tb_clock_controls($realtime, u_dut.eclk_hold, u_dut.gearing_hold, u_dut.core_clock_run, u_dut.link_up);
+
+  // Centred on the next clk_sram rising edge at which clk_ctrl rises
+  // (shared) or falls, and shorter than one clk_sram period
+  task automatic lock_dip(input bit shared, input real width);
+    @(posedge u_dut.clk_sram);
+    #1;
+    if (u_dut.clk_ctrl == shared) #(20000.0 - 1.0 - width / 2.0);
+    else                          #(10000.0 - 1.0 - width / 2.0);
+    if (u_dut.rate_rbr) force u_dut.u_link_clocks.rbr_lock = 1'b0;
+    else                force u_dut.u_link_clocks.hbr_lock = 1'b0;
+    #(width);
+    release u_dut.u_link_clocks.rbr_lock;
+    release u_dut.u_link_clocks.hbr_lock;
+    tb_lock_dip($realtime);
+  endtask
+`endif
+
+  // ==========================================================================
   // Register back door and forced events
   // ==========================================================================
   logic        reg_req;
@@ -604,6 +632,13 @@ module tb_top;
       if (forces[6]) force `TB_ARST_ETH_RX = 1'b0;
       else           release `TB_ARST_ETH_RX;
     end
+`ifndef TB_NO_CHECKPOINTS
+    if (forces[7] && !forced[7]) begin
+      fork
+        lock_dip(forces[8], tb_lock_dip_width());
+      join_none
+    end
+`endif
     forced = forces;
   end
 
