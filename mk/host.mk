@@ -141,7 +141,9 @@ host-broken-test: $(HOST_PIPE)
 	broken fcs-check host_rx.sv "s/fcs_ok     <= fcs_crc == CRC_RESIDUE;/fcs_ok     <= 1'b1;/" \
 	  wire +scenario=drops; \
 	broken slot-release host_request_fifo.sv 's/if (release_valid) released/if (!rst_eth_tx_n) released/' \
-	  wire +scenario=bulk
+	  wire +scenario=bulk; \
+	broken table-query-word host_pipe.sv "s/ : op_table ? 12'd0 : x_address;/ : x_address;/" \
+	  pipe $(HOST_TRACES)
 
 # ============================================================================
 # Out-of-context timing

@@ -728,7 +728,9 @@ module host_pipe (
     endcase
   end
 
-  assign ctrl_address = op_status ? {10'd0, x_index[1:0]} : x_address;
+  // TABLE_WRITE asks for bank status word 0, which holds the bank state.
+  // Its x_address is the table OFFSET and no status word index.
+  assign ctrl_address = op_status ? {10'd0, x_index[1:0]} : op_table ? 12'd0 : x_address;
   assign ctrl_wdata   = op_swap ? {31'd0, x_request.arg[0]} : fetch_word;
 
   // ==========================================================================
