@@ -143,7 +143,9 @@ host-broken-test: $(HOST_PIPE)
 	broken slot-release host_request_fifo.sv 's/if (release_valid) released/if (!rst_eth_tx_n) released/' \
 	  wire +scenario=bulk; \
 	broken table-query-word host_pipe.sv "s/ : op_table ? 12'd0 : x_address;/ : x_address;/" \
-	  pipe $(HOST_TRACES)
+	  pipe $(HOST_TRACES); \
+	broken log-wait-ack host_log.sv 's/(sending \&\& !sending_ack)/sending/' \
+	  wire +scenario=log
 
 # ============================================================================
 # Out-of-context timing

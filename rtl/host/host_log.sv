@@ -152,8 +152,9 @@ module host_log #(
       timer   <= '0;
       expired <= 1'b0;
     end else begin
-      // Wait of the first record
-      if (count == '0 || sending) begin
+      // Wait of the first record. An acknowledgement frame leaves the
+      // records in the buffer, so it must not restart their wait.
+      if (count == '0 || (sending && !sending_ack)) begin
         timer   <= 14'(WAIT_CYCLES - 1);
         expired <= 1'b0;
       end else if (timer != '0) begin

@@ -1202,6 +1202,33 @@ void scenario_log(Session &s) {
     if (!s.records_sent.empty())
         s.fail(std::to_string(s.records_sent.size()) + " records never logged");
     if (s.ack_frames != 1) s.fail("acknowledgement of a swap taken while the stream was off");
+
+    // Swaps every 21 us from 20 us after the record for 600 us
+    s.where = "frame by its wait across acknowledgements";
+    push(1);
+    pushed_at = s.bench.eth_cycles;
+    size_t frames_before = s.log_counts.size();
+    unsigned acks_before = s.ack_frames;
+    uint16_t seq = 5;
+    unsigned bank = 1;
+    s.run(2500);
+    while (s.bench.eth_cycles - pushed_at < 75000) {
+        uint64_t swap_at = s.bench.eth_cycles;
+        s.request(make(seq++, hostport::BANK_SWAP, bank));
+        s.drain();
+        s.event("frame");
+        bank ^= 1;
+        while (s.bench.eth_cycles - swap_at < 2625) s.step();
+    }
+    s.run(20000);
+    if (s.ack_frames - acks_before < 20) s.fail("too few acknowledgements");
+    if (s.log_counts.size() != frames_before + 1 || s.log_counts.back() != 1) {
+        s.fail("no frame after the wait");
+    } else {
+        uint64_t waited = s.log_times.back() - pushed_at;
+        if (waited < 12500 || waited > 12500 + 400)
+            s.fail("frame sent " + std::to_string(waited) + " cycles after its record");
+    }
     s.drain();
     s.compare_state();
 }
