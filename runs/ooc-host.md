@@ -87,6 +87,43 @@ their gain comes from placement. The finish decision of the execute stage is
 part of the request pipeline that `make model` checks cycle by cycle, and it
 was not changed here.
 
+## 4. Bank query address and log wait
+
+Commits 31d3fd8 and 951e065 send address 0 for the bank query of a
+TABLE_WRITE and keep the log frame wait running through an acknowledgement
+frame. Each adds one input to an existing LUT level, the address mux ahead
+of host_ctrl's hold register and the reload of the log wait timer. The run
+of commit ecf3ad4 is the baseline. The logic of both runs is given in the
+following table.
+
+| Run | Commit | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|
+| Before | ecf3ad4 | 4,132 | 447 | 6,599 | 15 | 8 |
+| After | 951e065 | 4,133 | 447 | 6,599 | 15 | 8 |
+
+The achieved frequencies in MHz are given in the following table.
+
+| Seed | clk_eth_tx before | clk_eth_tx after | clk_eth_rx before | clk_eth_rx after | clk_sram before | clk_sram after | clk_ctrl before | clk_ctrl after |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 143.08 | 145.14 | 168.01 | 166.20 | 205.13 | 251.95 | 183.96 | 182.92 |
+| 2 | 143.14 | 154.51 | 167.64 | 171.38 | 211.69 | 220.95 | 189.36 | 176.96 |
+| 3 | 154.34 | 140.49 | 174.43 | 178.06 | 247.46 | 259.74 | 196.31 | 178.99 |
+| 4 | 155.59 | 149.54 | 172.12 | 185.91 | 161.08 | 245.94 | 194.29 | 185.49 |
+
+No worst clk_eth_tx path of either run passes through the query address or
+the wait timer. The lowest seed after the change (seed 3) is limited by the
+commit flag of the request pipeline into the response buffer select:
+
+```
+clk-to-q  0.46  0.46 Source u_pipe.commit_new_LUT4_Z_D_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_Z_D_TRELLIS_FF_Q_1.Q
+setup  0.00  7.12 Source u_pipe.c_buffer_TRELLIS_FF_DI_Q_LUT4_A_Z_LUT4_D_1_Z_TRELLIS_FF_Q.DI
+1.92 ns logic, 5.20 ns routing
+```
+
+The spread of clk_eth_tx, 143.08 to 155.59 MHz before and 140.49 to 154.51
+MHz after, therefore comes from placement. clk_eth_tx still misses 166 MHz
+on every seed.
+
 ## Not checked
 
 The RGMII DDR cells and their I/O timing are not in this run. The full
