@@ -113,8 +113,10 @@ Link control in clk_ctrl waits until the monitor has seen 16 toggles
 without a timeout, selects the PLL for LINK_CFG.RATE and holds the other in
 standby. It resets the selected PLL for 64 clk_ctrl cycles and waits until
 its LOCK has been high for 256 cycles in a row. A PLL that has not locked
-within 65,535 cycles is reset again, so a card that returns at another rate
-leaves the link down until the CPU writes the new rate into LINK_CFG.RATE.
+within 65,535 cycles is reset again, and the PLL is selected anew for
+LINK_CFG.RATE at that reset. A card that returns at another rate therefore
+leaves the link down until the CPU writes the new rate into LINK_CFG.RATE,
+and the link comes up after the lock wait in progress has timed out.
 
 The alignment then runs the steps of the following list, each for 8
 clk_ctrl cycles, with rst_core_n still asserted:

@@ -169,7 +169,9 @@ module link_ctrl #(
 
         // Lock must hold for LOCK_CYCLES in a row. A PLL that never locks,
         // for example one whose VCO would leave its range, is reset again
-        // after LOCK_TIMEOUT cycles.
+        // after LOCK_TIMEOUT cycles. The retry starts from S_DOWN, which
+        // takes the rate again, so that a rate written meanwhile selects
+        // its own PLL.
         S_LOCK_WAIT: begin
           lock_count <= lock ? lock_count + 1'b1 : '0;
           if (!present) begin
@@ -179,7 +181,7 @@ module link_ctrl #(
             state <= S_STOP;
             count <= '0;
           end else if (count == 16'(LOCK_TIMEOUT - 1)) begin
-            state <= S_PLL_RESET;
+            state <= S_DOWN;
             count <= '0;
           end
         end

@@ -438,6 +438,30 @@ module tb_link_bringup;
     end
   endtask
 
+  // The card returns at RBR while LINK_CFG.RATE names HBR, and RBR is
+  // written 300 us later. The link must come up within two lock timeouts.
+  task automatic rate_written_late;
+    reg up;
+    begin
+      $display("---- HBR selected, card clock 81.0 MHz, RBR written after 300 us");
+      rate      = 2'd1;
+      card_half = 1.0e6 / 81.0 / 2.0;
+      card_run  = 1'b1;
+      wait_link_up(300.0e6, up);
+      if (up) fail("link came up with the HBR PLL at 81 MHz");
+      rate = 2'd0;
+      wait_link_up(3.0e9, up);
+      if (!up) begin
+        fail("link still down 3 ms after RBR was written");
+      end else begin
+        $display("ok   link up at %0t ps", $time);
+        expect_mhz(0, 162.0, "eclk");
+      end
+      card_run = 1'b0;
+      #5000000;
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -471,6 +495,7 @@ module tb_link_bringup;
     // Out-of-range VCOs must never lock
     expect_no_lock(2'd0, 135.0, "RBR PLL at 135 MHz");
     expect_no_lock(2'd1, 81.0, "HBR PLL at 81 MHz");
+    rate_written_late();
 
     // Loss at every phase of the card clock divider, then relock, at both
     // link PLLs
@@ -527,7 +552,7 @@ module tb_link_bringup;
   end
 
   initial begin
-    #2000000000;
+    #(5.0e9);
     $fatal(1, "FAIL tb_link_bringup: time-out");
   end
 
