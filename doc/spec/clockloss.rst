@@ -25,7 +25,11 @@ every edge. Once link control expects the link to run, loss is declared
 when the timer reaches 11 cycles (110 ns), when fewer than 16 edges have
 been seen since the last timeout, or when the LOCK output of the selected
 link PLL is low. The LOCK of the other PLL is ignored. The loss flag is a
-register in clk_sram.
+register in clk_sram. Once set, it holds until link control lowers
+lock_expected, which link control does in the same cycle as it stops the
+link clocks itself. A LOCK dip as short as one clk_sram cycle therefore
+either passes unseen or stops the link through link control, and only link
+control releases the clock primitives.
 
 The bound follows from the figures in the following table. The longest
 interval between toggles is 49.4 ns at RBR, and sampling adds at most one

@@ -179,8 +179,13 @@ clk_card    clk_sram    monitor toggle                     sync_bits, 2 stages  
                                                                                           Loss*)
 PLLs        clk_sram,   LOCK of the link PLLs and the      sync_bits, 2 stages            only the selected link PLL's LOCK is used
             clk_ctrl    system PLL
-clk_sram    link        ECLKSYNCB STOP, CLKDIVF and        asynchronous assertion from    within 10 ns of the loss flag, released by link
-            primitives  ODDRX2F reset, DCSC selects        the loss flop                  control in clk_ctrl with the clocks running
+clk_sram    clk_ctrl    card present and loss flags        sync_bits, 2 stages            the loss flag holds until lock_expected falls, so
+                                                                                          every loss stops the link through link control
+clk_ctrl    clk_sram    lock_expected                      sync_bits, 2 stages            falls in the cycle in which link control stops the
+                                                                                          link clocks itself
+clk_sram    link        ECLKSYNCB STOP, CLKDIVF and        asynchronous assertion from    within 10 ns of the loss flag, which holds until
+            primitives  ODDRX2F reset, DCSC selects        the loss flop                  link control asserts the same controls, so only
+                                                                                          link control in clk_ctrl releases them
 clk_gear    clk_ctrl    final word count                   read of a frozen value         read only after the edge clock has been stopped for
                                                                                           at least 4 clk_ctrl cycles
 clk_core    clk_ctrl    final stream position              read of a frozen value         read only after clk_core has been stopped for at

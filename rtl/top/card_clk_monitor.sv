@@ -88,13 +88,18 @@ module card_clk_monitor #(
   // Loss flag
   // ==========================================================================
   // Only the selected PLL's lock is looked at, and only once the link
-  // sequencer expects it. The flag holds until lock_expected falls.
-  // Absence counts only after a timeout. A reset of clk_sram alone restarts
-  // the edge count while the link runs on, and the 16 toggles that it takes
-  // to report the card present again must not read as a loss.
+  // sequencer expects it. Absence counts only after a timeout. A reset of
+  // clk_sram alone restarts the edge count while the link runs on, and the
+  // 16 toggles that it takes to report the card present again must not read
+  // as a loss.
+  //
+  // The flag holds until lock_expected falls, whatever set it. Link control
+  // lowers lock_expected in the same cycle as it stops the link clocks
+  // itself, so a LOCK dip of one clk_sram cycle cannot release the clock
+  // primitives before link control has seen the loss.
   always_ff @(posedge clk_sram or negedge rst_sram_n) begin
     if (!rst_sram_n) card_loss <= 1'b0;
-    else             card_loss <= armed & ((timer == 4'(TIMEOUT)) | timed_out | ~lock);
+    else             card_loss <= armed & (card_loss | (timer == 4'(TIMEOUT)) | timed_out | ~lock);
   end
 
 endmodule

@@ -176,7 +176,9 @@ module dp_top #(
   logic       rst_core_n;
 
   // Loss acts on the link clocks straight from the monitor, without waiting
-  // for link_ctrl, so the pairs go quiet within the detection bound.
+  // for link_ctrl, so the pairs go quiet within the detection bound. The
+  // flag holds until link_ctrl asserts the same controls, so only link_ctrl
+  // releases them.
   logic eclk_hold;
   logic gearing_hold;
   logic core_clock_run;

@@ -95,13 +95,22 @@ module tb_link_bringup;
   reset_sync u_rst_sram (.clk(clk_sram), .arst_n(reset_n & sys_lock), .rst_n(rst_sram_n));
   reset_sync u_rst_ctrl (.clk(clk_ctrl), .arst_n(reset_n & sys_lock), .rst_n(rst_ctrl_n));
 
+  // Loss wiring of the top level
+  wire eclk_hold;
+  wire gearing_hold;
+  wire core_clock_run;
+
+  assign eclk_hold      = eclk_stop | card_loss;
+  assign gearing_hold   = gearing_reset | card_loss;
+  assign core_clock_run = core_clock_enable & ~card_loss;
+
   link_clocks u_link (
     .card_clk          (card_clk),
     .rate_rbr          (rate_rbr),
     .pll_reset         (pll_reset),
-    .eclk_stop         (eclk_stop | card_loss),
-    .gearing_reset     (gearing_reset | card_loss),
-    .core_clock_enable (core_clock_enable & ~card_loss),
+    .eclk_stop         (eclk_hold),
+    .gearing_reset     (gearing_hold),
+    .core_clock_enable (core_clock_run),
     .eclk              (eclk),
     .clk_gear          (clk_gear),
     .clk_core          (clk_core),
@@ -144,7 +153,7 @@ module tb_link_bringup;
     .loss_seen         (loss_seen)
   );
 
-  reset_sync u_rst_gear (.clk(clk_gear), .arst_n(gear_arst_n & ~card_loss), .rst_n(rst_gear_n));
+  reset_sync u_rst_gear (.clk(clk_gear), .arst_n(gear_arst_n), .rst_n(rst_gear_n));
   reset_sync u_rst_core (.clk(clk_core), .arst_n(core_arst_n), .rst_n(rst_core_n));
 
   // ==========================================================================
@@ -242,6 +251,23 @@ module tb_link_bringup;
     if (!rst_gear_n) begin
       sequence_errors = sequence_errors + 1;
       $display("FAIL %0t ps: core released before gear", $time);
+    end
+  end
+
+  // The loss flag may fall only once link control holds the link clocks
+  // itself, so the ODDRX2F reset is released only with the edge clock
+  // stopped
+  always @(negedge card_loss) begin
+    if (eclk_stop !== 1'b1 || gearing_reset !== 1'b1 || core_clock_enable !== 1'b0) begin
+      sequence_errors = sequence_errors + 1;
+      $display("FAIL %0t ps: loss flag fell before link control stopped the link clocks", $time);
+    end
+  end
+
+  always @(negedge gearing_hold) begin
+    if (eclk_hold !== 1'b1) begin
+      sequence_errors = sequence_errors + 1;
+      $display("FAIL %0t ps: ODDRX2F reset released with the edge clock running", $time);
     end
   end
 
@@ -462,6 +488,53 @@ module tb_link_bringup;
     end
   endtask
 
+  task automatic clear_loss_seen;
+    begin
+      loss_seen_clear = 1'b1;
+      @(posedge clk_ctrl);
+      @(posedge clk_ctrl);
+      loss_seen_clear = 1'b0;
+      @(posedge clk_ctrl);
+    end
+  endtask
+
+  // A LOCK dip of 2 ns, shorter than a clk_sram period, offset_ps after a
+  // clk_ctrl edge. It must either stop the link through link control, with
+  // LOSS_SEEN set and a relock, or leave the link alone.
+  integer dips_taken;
+
+  initial dips_taken = 0;
+
+  task automatic lock_dip(input integer offset_ps);
+    integer drops;
+    reg     up;
+    begin
+      clear_loss_seen();
+      drops     = link_drops;
+      loss_time = 0.0;
+      @(posedge clk_ctrl);
+      #(offset_ps);
+      force link_lock = 1'b0;
+      #2000;
+      release link_lock;
+      #2000000;
+      wait_link_up(50.0e6, up);
+      #1000000;
+      if (loss_time == 0.0 && link_drops == drops && loss_seen === 1'b0) begin
+        $display("ok   dip at %0d ps: not seen", offset_ps);
+      end else if (loss_time != 0.0 && link_drops == drops + 1 && loss_seen === 1'b1 &&
+                   link_up === 1'b1) begin
+        dips_taken = dips_taken + 1;
+        $display("ok   dip at %0d ps: link stopped and relocked", offset_ps);
+      end else begin
+        fail("LOCK dip neither ignored nor taken as a loss by link control");
+        $display("     dip at %0d ps: loss flag %0s, %0d link drops, LOSS_SEEN %b, LINK_UP %b",
+                 offset_ps, loss_time != 0.0 ? "raised" : "not raised", link_drops - drops,
+                 loss_seen, link_up);
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -526,6 +599,11 @@ module tb_link_bringup;
     end else begin
       $display("ok   link clocks follow the card clock within %0.1f ps", phase_worst);
     end
+
+    // LOCK dips at every phase against clk_ctrl
+    $display("---- LOCK dips of 2 ns");
+    for (int offset = 500; offset < 20000; offset += 1000) lock_dip(offset);
+    if (dips_taken == 0) fail("no LOCK dip reached the loss flag");
 
     // Each domain reset alone in mid-traffic
     loss_seen_clear = 1'b1;
