@@ -25,7 +25,11 @@ every edge. Once link control expects the link to run, loss is declared
 when the timer reaches 11 cycles (110 ns), when fewer than 16 edges have
 been seen since the last timeout, or when the LOCK output of the selected
 link PLL is low. The LOCK of the other PLL is ignored. The loss flag is a
-register in clk_sram.
+register in clk_sram. Once set, it holds until link control lowers
+lock_expected, which link control does in the same cycle as it stops the
+link clocks itself. A LOCK dip as short as one clk_sram cycle therefore
+either passes unseen or stops the link through link control, and only link
+control releases the clock primitives.
 
 The bound follows from the figures in the following table. The longest
 interval between toggles is 49.4 ns at RBR, and sampling adds at most one
@@ -113,8 +117,10 @@ Link control in clk_ctrl waits until the monitor has seen 16 toggles
 without a timeout, selects the PLL for LINK_CFG.RATE and holds the other in
 standby. It resets the selected PLL for 64 clk_ctrl cycles and waits until
 its LOCK has been high for 256 cycles in a row. A PLL that has not locked
-within 65,535 cycles is reset again, so a card that returns at another rate
-leaves the link down until the CPU writes the new rate into LINK_CFG.RATE.
+within 65,535 cycles is reset again, and the PLL is selected anew for
+LINK_CFG.RATE at that reset. A card that returns at another rate therefore
+leaves the link down until the CPU writes the new rate into LINK_CFG.RATE,
+and the link comes up after the lock wait in progress has timed out.
 
 The alignment then runs the steps of the following list, each for 8
 clk_ctrl cycles, with rst_core_n still asserted:
