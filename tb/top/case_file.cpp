@@ -384,6 +384,11 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                 event.action = Action::SinkUnplug;
                 if (!explicit_after)
                     event.after = After::Resume;
+            } else if (w[2] == "counters" && w.size() == 3 && event.stopped) {
+                // Counters during a stop, judged against the log records before its GAP
+                if (!c.log)
+                    return bad("at W stopped counters needs host log first");
+                event.action = Action::StopCounters;
             } else if (w[2] == "stall" && w.size() == 4 && real_number(w[3], event.length)) {
                 event.action = Action::Stall;
             } else if ((w[2] == "write" || w[2] == "read") && (w.size() == 5 || w.size() == 6) &&
@@ -407,8 +412,9 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                            "read ADDR VALUE [MASK], phy link up|down, sink irq [lost] or sink unplug US, then "
                            "continue, realign, restart, resume or fresh");
             }
-            if (event.stopped && event.action != Action::Write && event.action != Action::Read)
-                return bad("only write and read wait for a stopped link");
+            if (event.stopped && event.action != Action::Write && event.action != Action::Read &&
+                event.action != Action::StopCounters)
+                return bad("only write, read and counters wait for a stopped link");
             c.events.push_back(event);
         } else {
             return bad("cannot read '" + text + "'");

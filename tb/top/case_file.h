@@ -17,7 +17,7 @@ namespace tb {
 enum class Action {
     Reset, Stall, ClockStop, Write, Read,
     HostWrite, HostRead, HostSched, HostPoll, HostTable, HostSwap, HostBanks, HostBanksPoll, PhyLink,
-    SinkIrq, SinkUnplug
+    SinkIrq, SinkUnplug, StopCounters
 };
 enum class Domain { Core = 0, Gear = 1, Sram = 2, Ctrl = 3, EthTx = 5, EthRx = 6 };
 

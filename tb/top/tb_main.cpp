@@ -279,6 +279,16 @@ struct Runner {
     uint64_t resume_records = 0;
     std::vector<double> stream_start_us;           // first stream word of each segment at the card
 
+    // CONFIRM0 to APPLIED3 read while the card clock was stopped
+    struct StopCounts {
+        size_t stop = 0;                           // index of the stop, 0 for the first
+        double time_us = 0;
+        std::array<uint32_t, 8> values{};
+        unsigned answered = 0;
+        bool late = false;                         // answered after the card clock returned
+    };
+    std::vector<StopCounts> stop_counts;
+
     // Register accesses that wait for a stopped link, and the card rate after a stop
     std::vector<tb::CaseEvent> deferred;
     int next_rate = -1;
@@ -1792,6 +1802,74 @@ void final_reads()
     }
 }
 
+// ============================================================================
+// Counters during a stop
+// ============================================================================
+// The copies in clk_ctrl hold the totals of the stopped run until the gear
+// side restarts, so once the stop is drained they must equal the EVENT
+// records of each lane between the previous GAP record and this stop's.
+void queue_stop_counts()
+{
+    Runner &r = *runner;
+    size_t slot = r.stop_counts.size();
+    Runner::StopCounts counts;
+    counts.stop = r.stops ? r.stops - 1 : 0;
+    counts.time_us = now_us();
+    r.stop_counts.push_back(counts);
+    for (unsigned i = 0; i < 8; ++i)
+        queue_read(i < 4 ? kRegConfirm0 + i : kRegApplied0 + (i - 4), [slot, i](uint32_t value) {
+            Runner::StopCounts &entry = runner->stop_counts[slot];
+            entry.values[i] = value;
+            ++entry.answered;
+            entry.late = entry.late || runner->card_running;
+        });
+}
+
+void check_stop_counts()
+{
+    Runner &r = *runner;
+    for (const Runner::StopCounts &counts : r.stop_counts) {
+        char name[64];
+        std::snprintf(name, sizeof name, "stop %zu (read at %.1f us)", counts.stop + 1, counts.time_us);
+        if (counts.answered < 8) {
+            r.fail(std::string("counters of ") + name + ": " + std::to_string(counts.answered) + " of 8 reads answered");
+            continue;
+        }
+        if (counts.late)
+            r.fail(std::string("counters of ") + name + ": read after the card clock returned");
+        if (counts.stop >= r.gap_logs.size()) {
+            r.fail(std::string("counters of ") + name + ": the stop has no GAP record to count against");
+            continue;
+        }
+        uint64_t from = counts.stop ? r.gap_logs[counts.stop - 1].order : 0;
+        uint64_t to = r.gap_logs[counts.stop].order;
+        std::array<uint32_t, 8> records{};
+        for (const auto &entry : r.event_order) {
+            if (entry.second <= from || entry.second >= to)
+                continue;
+            unsigned lane = static_cast<unsigned>(entry.first[0]);
+            unsigned status = r.event_bits[entry.first].bits(124, 122);
+            if (status == dpm::APPLIED || status == dpm::NO_SYMBOL)
+                ++records[lane];
+            if (status == dpm::APPLIED)
+                ++records[4 + lane];
+        }
+        for (unsigned i = 0; i < 8; ++i)
+            if (counts.values[i] != records[i]) {
+                char text[192];
+                std::snprintf(text, sizeof text, "%s%u during %s: expected %u, the %s EVENT records of lane %u "
+                              "before its GAP record, got %u", i < 4 ? "CONFIRM" : "APPLIED", i % 4, name,
+                              records[i], i < 4 ? "APPLIED and NO_SYMBOL" : "APPLIED", i % 4, counts.values[i]);
+                r.fail(text);
+            }
+        char text[160];
+        std::snprintf(text, sizeof text, "counters during %s: CONFIRM %u %u %u %u, APPLIED %u %u %u %u", name,
+                      counts.values[0], counts.values[1], counts.values[2], counts.values[3], counts.values[4],
+                      counts.values[5], counts.values[6], counts.values[7]);
+        r.notes.push_back(text);
+    }
+}
+
 void check_counters(uint64_t from_word, uint64_t to_word)
 {
     Runner &r = *runner;
@@ -1935,6 +2013,9 @@ void start_case_event(const tb::CaseEvent &event)
             ++r.stops;
         r.sink->irq(now_us() * 1e6, event.drop);
         break;
+    case tb::Action::StopCounters:
+        r.deferred.push_back(event);
+        return;
     case tb::Action::SinkUnplug:
         if (event.after == tb::After::Resume)
             ++r.stops;
@@ -2592,6 +2673,8 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
                     r.rate_code = event.value & 3;
                 if (event.action == tb::Action::Write)
                     queue_write(event.addr, event.value);
+                else if (event.action == tb::Action::StopCounters)
+                    queue_stop_counts();
                 else
                     expect_read(event.addr, event.value, event.mask, "read by the case with the link down");
             }
@@ -2996,6 +3079,7 @@ int main(int argc, char **argv)
             if (!r.gap_seen)
                 r.fail("log: no GAP record of the control reset");
             check_stop_logs();
+            check_stop_counts();
 
             // Every training record of every run, once
             std::vector<dpm::EventRecord> training = r.stop_training;
