@@ -263,6 +263,10 @@ struct Runner {
         dpm::FetchKey key;
         uint64_t origin = 0;                       // lane position of the run's stream start
         std::vector<dpm::EventRecord> records;     // model records of the run that stopped
+        bool run_cleared = false;                  // the case had cleared RUN before the stop
+        bool empty_half = false;                   // RUN then played a half with no event
+        unsigned half = 0;                         // half that RUN played, and its generation
+        unsigned gen = 0;
         bool has_point = false;                    // the resume model stopped with the design
         dpm::ResumePoint point;                    // its choice and the records the stop logged
     };
@@ -294,6 +298,13 @@ struct Runner {
     int next_rate = -1;
     bool rearm_pending = false;
     bool rearm_saw_down = false;
+
+    // Schedule registers as the case leaves them. Once the case clears RUN
+    // the model's list and keys no longer describe the prefetch.
+    bool run_cleared = false;
+    unsigned run_half = 0;
+    std::array<uint32_t, 2> half_count{};
+    std::array<uint32_t, 2> half_gen{};
 
     // Switch to a half loaded while the other runs
     bool switch_seen = false;
@@ -1299,19 +1310,28 @@ void check_stop_resume(size_t stop_index, const host::Record &record)
         return;
     }
     const Runner::StopLog &stop = r.stop_logs[stop_index];
-    bool key_ok = !stop.has_key || (record.wide(122, 91) == stop.key.iteration && record.bits(90, 72) == stop.key.index);
+    uint64_t iteration = record.wide(122, 91);
+    uint64_t index = record.bits(90, 72);
+    bool key_ok = !stop.has_key || (iteration == stop.key.iteration && index == stop.key.index);
+    // A half with no event leaves the checkpoint without a key
+    bool no_key = stop.run_cleared && stop.empty_half;
+    if (no_key)
+        key_ok = iteration == 0 && index == 0;
     if (record.bits(124, 123) != stop.new_rate || record.wide(62, 15) != stop.checkpoint || !key_ok ||
-        record.bits(71, 71) != 0 || record.bits(70, 63) != r.c.schedule.gen) {
-        char text[240];
-        std::snprintf(text, sizeof text, "log: RESUME record %s, expected rate %u, restart position %llu, key %s "
-                      "and generation %u", record.hex().c_str(), stop.new_rate,
-                      static_cast<unsigned long long>(stop.checkpoint),
-                      stop.has_key ? (std::to_string(stop.key.iteration) + "/" + std::to_string(stop.key.index)).c_str()
-                                   : "any",
-                      r.c.schedule.gen);
+        record.bits(71, 71) != stop.half || record.bits(70, 63) != stop.gen) {
+        std::string key = no_key ? "0/0 (half " + std::to_string(stop.half) + " is empty, so the checkpoint holds no key)"
+                        : stop.has_key ? std::to_string(stop.key.iteration) + "/" + std::to_string(stop.key.index)
+                                       : std::string("any");
+        char text[320];
+        std::snprintf(text, sizeof text, "log: RESUME record %s (ITERATION %llu, INDEX %llu, HALF %u), expected rate "
+                      "%u, restart position %llu, key %s, half %u and generation %u", record.hex().c_str(),
+                      static_cast<unsigned long long>(iteration), static_cast<unsigned long long>(index),
+                      record.bits(71, 71), stop.new_rate, static_cast<unsigned long long>(stop.checkpoint),
+                      key.c_str(), stop.half, stop.gen);
         r.fail(text);
     }
-    if (!stop.has_point)
+    // The resume model plays the case's list from half 0
+    if (!stop.has_point || stop.run_cleared)
         return;
     std::array<uint8_t, 16> bytes = dpm::resume_record(stop.point, stop.new_rate, 0, r.c.schedule.gen);
     host::Record expected;
@@ -1697,6 +1717,22 @@ void host_pump(double now, bool rx_released, bool tx_released)
         start_register_op(r.current);
 }
 
+// SCHED_CTRL, SCHED_COUNTn and SCHED_GENn as written by the runner or the case
+void note_schedule_write(uint32_t addr, uint32_t value)
+{
+    Runner &r = *runner;
+    if (addr == kRegSchedCtrl) {
+        if (!(value & 1u))
+            r.run_cleared = true;
+        else if (r.run_cleared)
+            r.run_half = value >> 2 & 1u;
+    } else if (addr == kRegSchedCount0 || addr == kRegSchedGen0 + 1) {
+        r.half_count[addr == kRegSchedGen0 + 1] = value & 0xFFFFF;
+    } else if (addr == kRegSchedGen0 || addr == kRegSchedGen0 + 4) {
+        r.half_gen[addr == kRegSchedGen0 + 4] = value & 0xFF;
+    }
+}
+
 void configure()
 {
     const tb::Case &c = runner->c;
@@ -1741,6 +1777,12 @@ void configure()
     }
     if (!s.events.empty())
         writes.push_back({kRegSchedCtrl, 1u | c.first_half << 2, 0x5, "SCHED_CTRL"});
+    Runner &run = *runner;
+    run.run_cleared = false;
+    run.run_half = c.first_half;
+    run.half_count = {};
+    for (const Write &w : writes)
+        note_schedule_write(w.addr, w.data);
 
     // Over Ethernet the schedule goes into the SRAM ahead of RUN, and the log
     // stream is started first so that it carries every record
@@ -1966,12 +2008,15 @@ void start_case_event(const tb::CaseEvent &event)
     case tb::Action::Read:
         if (event.stopped)
             r.deferred.push_back(event);
-        else if (event.action == tb::Action::Write)
+        else if (event.action == tb::Action::Write) {
+            note_schedule_write(event.addr, event.value);
             queue_write(event.addr, event.value);
+        }
         else
             expect_read(event.addr, event.value, event.mask, "read by the case");
         return;
     case tb::Action::HostWrite:
+        note_schedule_write(event.addr, event.value);
         queue_op(request_op(make_request(host::REG_WRITE, event.addr, {event.value}), expect_status(event.status)));
         return;
     case tb::Action::HostRead: {
@@ -2208,7 +2253,7 @@ extern "C" void tb_checkpoint(long long position, unsigned int frame, unsigned i
     // with a clock stop keep to, so only they compare the keys
     bool stopping = std::any_of(r.c.events.begin(), r.c.events.end(),
                                 [](const tb::CaseEvent &event) { return event.action == tb::Action::ClockStop; });
-    bool keys_differ = stopping && (entry.has_key != model->has_key || (entry.has_key && !(entry.key == model->key)));
+    bool keys_differ = stopping && !r.run_cleared && (entry.has_key != model->has_key || (entry.has_key && !(entry.key == model->key)));
     if (s.frame != frame || s.line != line || s.slot != slot || s.blanking_starts % 512 != bs_count || keys_differ) {
         std::snprintf(text, sizeof text,
                       "checkpoint at position %llu: frame %u line %u slot %u BS %u key %s, model frame %llu "
@@ -2374,6 +2419,10 @@ extern "C" void tb_resume_point(svBit found, svBit from_event, long long positio
             log.has_key = latest->has_key;
             log.key = latest->key;
         }
+        log.run_cleared = r.run_cleared;
+        log.empty_half = r.half_count[r.run_half] == 0;
+        log.half = r.run_cleared ? r.run_half : 0;
+        log.gen = r.run_cleared ? r.half_gen[r.run_half] : r.c.schedule.gen;
     }
     std::snprintf(text, sizeof text, "resume point %llu: R %llu (%s), checkpoint %llu, stop position %llu, %llu words seen",
                   static_cast<unsigned long long>(r.resume_points), static_cast<unsigned long long>(resume),
@@ -2671,9 +2720,10 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
             for (const tb::CaseEvent &event : r.deferred) {
                 if (event.action == tb::Action::Write && event.addr == kRegLinkCfg)
                     r.rate_code = event.value & 3;
-                if (event.action == tb::Action::Write)
+                if (event.action == tb::Action::Write) {
+                    note_schedule_write(event.addr, event.value);
                     queue_write(event.addr, event.value);
-                else if (event.action == tb::Action::StopCounters)
+                } else if (event.action == tb::Action::StopCounters)
                     queue_stop_counts();
                 else
                     expect_read(event.addr, event.value, event.mask, "read by the case with the link down");
