@@ -302,6 +302,7 @@ void LinkCheck::build_model(After after)
         sink_.reset(new SinkView(tables_, sink));
         sink_records_ = 0;
         sink_resumed_ = true;
+        stream_made_ = false;
         return;
     }
     origin_ = 0;
@@ -401,15 +402,17 @@ void LinkCheck::apply_swaps()
             swaps_.pop_front();
             continue;
         }
-        if (resume_model_ || uhbr_resume_model_) {
+        if (uhbr_resume_model_) {
             fail("table swap at frame " + std::to_string(swap.frame) + " with the resume model, not modelled");
             swaps_.pop_front();
             continue;
         }
-        if (!model_ && !uhbr_model_)
+        if (!model_ && !uhbr_model_ && !resume_model_)
             return;
 
-        uint64_t made = model_ ? model_->frame() : uhbr_model_->frame();
+        // The resume model counts the frame of its next word, the others
+        // that of the last word made
+        uint64_t made = resume_model_ ? resume_model_->frame() : model_ ? model_->frame() : uhbr_model_->frame();
         bool due = swap.frame == 0 ? !stream_made_ : stream_made_ && made + 1 == swap.frame;
         bool late = swap.frame == 0 ? stream_made_ : stream_made_ && made + 1 > swap.frame;
         if (late) {
@@ -421,7 +424,9 @@ void LinkCheck::apply_swaps()
         if (!due)
             return;
 
-        if (model_)
+        if (resume_model_)
+            resume_model_->swap_tables(swap.tables);
+        else if (model_)
             model_->swap_tables(swap.tables);
         else
             uhbr_model_->swap_tables(swap.tables);
