@@ -246,6 +246,7 @@ struct Runner {
     uint64_t restart_checkpoint = 0;
     uint64_t stops = 0;
     uint64_t seek_cycles = 0;           // clk_sram cycles of prefetch seeks checked
+    std::array<uint64_t, 2> path_changes{};   // changes of each side of the schedule path reset
     uint64_t marker_cycles = 0;         // core cycles of the marker delay checked
     uint64_t marker_misses = 0;
     bool seek_probe = false;
@@ -2092,6 +2093,22 @@ extern "C" void tb_swap_taken(unsigned int frame, svBit bank)
                       std::to_string(frame));
 }
 
+// Each side of the schedule path reset changes at an edge of its own clock
+// or together with its domain's reset
+extern "C" void tb_path_reset(unsigned int side, svBit level, svBit at_edge, svBit domain_reset, double now)
+{
+    Runner &r = *runner;
+    ++r.path_changes[side & 1];
+    if (at_edge || domain_reset)
+        return;
+    const char *clock = side ? "clk_sram" : "clk_core";
+    char text[200];
+    std::snprintf(text, sizeof text, "schedule path reset, %s side: %s at %.3f ns, not caused by a %s edge and "
+                  "with %s released", clock, level ? "released" : "asserted", now * 1e-3, clock,
+                  side ? "rst_sram_n" : "rst_core_n");
+    r.fail(text);
+}
+
 // Core cycles in IDLE after a core reset release, which the 128b/132b lane
 // counts from
 extern "C" void tb_core_start(unsigned int idle_cycles)
@@ -3240,6 +3257,11 @@ int main(int argc, char **argv)
         r.fail("no core cycle was seen, so the resume marker delay was not checked");
     if (r.seek_cycles)
         r.notes.push_back("restart key held over " + std::to_string(r.seek_cycles) + " clk_sram cycles of prefetch seeks");
+    if (r.seek_probe && !r.c.schedule.events.empty() && (r.path_changes[0] == 0 || r.path_changes[1] == 0))
+        r.fail("no change of the schedule path reset was seen on both sides, so its timing was not checked");
+    if (r.path_changes[0] || r.path_changes[1])
+        r.notes.push_back("schedule path reset changed " + std::to_string(r.path_changes[0]) + " times in clk_core and " +
+                          std::to_string(r.path_changes[1]) + " times in clk_sram, each checked");
     if (r.stops && r.resume_points < r.stops)
         r.fail(std::to_string(r.stops) + " clock stops, " + std::to_string(r.resume_points) + " resume points");
     if (r.c.disparity_change && r.resume_points == 0)

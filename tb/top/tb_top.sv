@@ -89,6 +89,12 @@
 `ifndef TB_MDIO_OE
 `define TB_MDIO_OE      u_dut.mdio_oe
 `endif
+`ifndef TB_PATH_CORE_RST
+`define TB_PATH_CORE_RST u_dut.u_sched.path_core_rst_n
+`endif
+`ifndef TB_PATH_SRAM_RST
+`define TB_PATH_SRAM_RST u_dut.u_sched.path_sram_rst_n
+`endif
 
 module tb_top;
 
@@ -492,6 +498,53 @@ module tb_top;
     end else begin
       seeking <= 1'b0;
     end
+  end
+`endif
+
+  // ==========================================================================
+  // Schedule path reset
+  // ==========================================================================
+  // The lane engines, the issue FIFOs and the SRAM controller sample
+  // registers that the path reset clears, and are reset by their domain
+  // alone. Each side of the path reset may therefore change only at an edge
+  // of its own clock or together with that domain's reset. A change in the
+  // time step in which the other side's domain reset changes counts as
+  // caused by it, because clk_ctrl and clk_sram edges coincide in the
+  // simulation. The check waits 1 ps, so an edge in the same time step
+  // counts whatever the event order.
+`ifndef TB_NO_CHECKPOINTS
+  import "DPI-C" function void tb_path_reset(input int unsigned side, input bit level, input bit at_edge,
+                                             input bit domain_reset, input real now);
+
+  realtime path_core_edge = -1.0;
+  realtime path_sram_edge = -1.0;
+
+  realtime core_reset_change = -1.0;
+  realtime sram_reset_change = -1.0;
+
+  always @(posedge u_dut.u_sched.clk_core) path_core_edge = $realtime;
+  always @(posedge u_dut.u_sched.clk_sram) path_sram_edge = $realtime;
+  always @(negedge `TB_RST_CORE or posedge `TB_RST_CORE) core_reset_change = $realtime;
+  always @(negedge u_dut.rst_sram_n or posedge u_dut.rst_sram_n) sram_reset_change = $realtime;
+
+  always @(`TB_PATH_CORE_RST) begin : path_core_check
+    realtime changed;
+    bit      level;
+    changed = $realtime;
+    level   = `TB_PATH_CORE_RST;
+    #1;
+    tb_path_reset(0, level, path_core_edge == changed && sram_reset_change != changed, !u_dut.u_sched.rst_core_n,
+                  changed);
+  end
+
+  always @(`TB_PATH_SRAM_RST) begin : path_sram_check
+    realtime changed;
+    bit      level;
+    changed = $realtime;
+    level   = `TB_PATH_SRAM_RST;
+    #1;
+    tb_path_reset(1, level, path_sram_edge == changed && core_reset_change != changed, !u_dut.u_sched.rst_sram_n,
+                  changed);
   end
 `endif
 
