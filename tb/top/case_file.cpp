@@ -337,12 +337,25 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                     event.action = w[3] == "read" ? Action::HostRead : Action::HostPoll;
                     if (w.size() == 7)
                         event.mask = static_cast<uint32_t>(v[2]);
-                } else if (w[3] == "sched" && (w.size() == 6 || w.size() == 7) && number(w[4], v[0]) && v[0] < 2 &&
-                           host::status_from_name(w[5], &status) &&
-                           (w.size() == 6 || w[6] == "unconfirmed")) {
+                } else if (w[3] == "sched" && w.size() >= 6 && w.size() <= 8 && number(w[4], v[0]) && v[0] < 2 &&
+                           host::status_from_name(w[5], &status)) {
                     event.action = Action::HostSched;
                     event.half = static_cast<unsigned>(v[0]);
-                    event.unconfirmed = w.size() == 7;
+                    for (size_t i = 6; i < w.size(); ++i) {
+                        if (w[i] == "unconfirmed" && !event.unconfirmed) {
+                            event.unconfirmed = true;
+                            continue;
+                        }
+                        // Another list, judged by the log rules for a list loaded by the case
+                        dpm::Schedule list;
+                        std::string message;
+                        if (event.list >= 0 || !dpm::load_schedule(w[i], list, &message))
+                            return bad(message.empty() ? "sched takes one list file" : message);
+                        if (list.events.empty() || list.gen == c.schedule.gen)
+                            return bad(w[i] + ": a list loaded by the case needs events and a GEN other than the case's");
+                        event.list = static_cast<int>(c.lists.size());
+                        c.lists.push_back(list);
+                    }
                 } else if ((w[3] == "table" || w[3] == "swap") && (w.size() == 6 || (w.size() == 7 && w[3] == "table")) &&
                            number(w[4], v[0]) && v[0] < 2 && host::status_from_name(w[5], &status)) {
                     event.action = w[3] == "table" ? Action::HostTable : Action::HostSwap;
@@ -363,7 +376,7 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                         event.mask = static_cast<uint32_t>(v[2]);
                 } else {
                     return bad("at W host write ADDR VALUE STATUS, read ADDR VALUE [MASK], poll ADDR VALUE [MASK], "
-                               "sched HALF STATUS [unconfirmed], table BANK STATUS [TABLES], swap BANK STATUS, "
+                               "sched HALF STATUS [unconfirmed] [LIST], table BANK STATUS [TABLES], swap BANK STATUS, "
                                "banks WORD0 [MASK] or banks_poll WORD0 [MASK]");
                 }
                 event.addr = static_cast<uint32_t>(v[0]);

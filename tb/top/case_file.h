@@ -36,6 +36,7 @@ struct CaseEvent {
     bool stopped = false;     // register access once the card clock is stopped and the link down
     int rate = -1;            // clock stop: LINK_CFG.RATE of the returning card clock
     int table_set = -1;       // host table writes: entry of Case::table_sets, else the case's tables
+    int list = -1;            // host schedule writes: entry of Case::lists, else the case's list
     bool drop = false;        // IRQ_HPD with the lane status lost
 };
 
@@ -60,6 +61,7 @@ struct Case {
     bool rbr = false;             // LINK_CFG.RATE RBR, card clock 81 MHz
     dpm::Tables tables;
     std::vector<dpm::Tables> table_sets;   // written by host table events
+    std::vector<dpm::Schedule> lists;      // written by host schedule events that name a file
     dpm::LinkConfig config;
     dpm::Schedule schedule;
     std::vector<dpm::TrainEvent> train;

@@ -118,6 +118,8 @@ void LinkCheck::align_end(uint64_t align_words, uint64_t after_lock)
     report_margin_ = after_lock;
     ++segments_;
     words_ = 0;
+    if (left_)
+        left_from_ = 0;
 
     if (after_lock < CardModel::kReportWords)
         fail("card locked " + std::to_string(after_lock) +
@@ -574,7 +576,9 @@ void LinkCheck::data(const PairWord &word)
     if (waiting_)
         return;
     if (held_.size() > kHeldWords) {
-        if (setup_.uhbr)
+        if (left_ && words_ - 1 - kHeldWords >= left_from_)
+            ++left_words_;
+        else if (setup_.uhbr)
             compare_uhbr(words_ - 1 - kHeldWords, held_.front());
         else
             compare(words_ - 1 - kHeldWords, held_.front());

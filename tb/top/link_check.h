@@ -70,6 +70,18 @@ public:
     void state_change(uint64_t cycle, unsigned state);
     bool modelled() const { return modelled_; }
 
+    // The case changed the schedule, so no word from this one on is compared
+    void leave_model(uint64_t word)
+    {
+        if (!left_) {
+            left_ = true;
+            left_from_ = word;
+        }
+    }
+    bool left() const { return left_; }
+    uint64_t left_from() const { return left_from_; }
+    uint64_t left_words() const { return left_words_; }
+
     // A trained segment whose model waits for the link to reach STREAM
     bool waiting() const { return waiting_; }
 
@@ -189,6 +201,9 @@ private:
     std::vector<std::string> notes_;
     bool comparing_ = false;
     bool modelled_ = false;
+    bool left_ = false;
+    uint64_t left_from_ = 0;
+    uint64_t left_words_ = 0;
     After after_ = After::Fresh;
     uint64_t words_ = 0;
     std::deque<PairWord> held_;

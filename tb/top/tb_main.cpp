@@ -307,6 +307,15 @@ struct Runner {
     std::array<uint32_t, 2> half_count{};
     std::array<uint32_t, 2> half_gen{};
 
+    // Lists that the case loads into a half under a generation of their
+    // own, and the EVENT records of each, by lane in arrival order
+    struct ListLoad {
+        unsigned half = 0;
+        int list = 0;
+        std::array<std::vector<host::Record>, 4> records;
+    };
+    std::vector<ListLoad> list_loads;
+
     // Switch to a half loaded while the other runs
     bool switch_seen = false;
     uint64_t switch_base = 0;
@@ -770,23 +779,24 @@ uint64_t confirmed_events(unsigned half)
 
 // SCHED_WRITE of the case's list into one half, in requests of up to 121
 // events. A refused write sends its first request only.
-void queue_sched_write(unsigned half, uint8_t status, bool unconfirmed)
+void queue_sched_write(unsigned half, uint8_t status, bool unconfirmed, int list = -1)
 {
     Runner &r = *runner;
-    size_t events = r.schedule_words.size() / 2;
+    auto words = std::make_shared<std::vector<uint64_t>>(list < 0 ? r.schedule_words
+                                                                   : dpm::schedule_words(r.c.lists[list]));
+    size_t events = words->size() / 2;
     std::vector<RegOp> ops;
     for (size_t first = 0; first < events; first += host::kMaxEvents) {
         size_t count = std::min<size_t>(host::kMaxEvents, events - first);
         uint32_t event = static_cast<uint32_t>(half * kHalfEvents + first);
-        host::Request request = make_request(host::SCHED_WRITE, event, host::sched_payload(r.schedule_words, first, count));
+        host::Request request = make_request(host::SCHED_WRITE, event, host::sched_payload(*words, first, count));
         RegOp op;
-        op.send = [request, status, unconfirmed, half, event, first, count]() {
+        op.send = [request, status, unconfirmed, half, event, first, count, words]() {
             Runner &run = *runner;
             uint16_t seq = run.next_seq++;
             if (status == host::OK)
                 for (size_t i = 0; i < 2 * count; ++i)
-                    run.sram_expected.push_back({2 * event + static_cast<uint32_t>(i),
-                                                 run.schedule_words[2 * first + i], seq});
+                    run.sram_expected.push_back({2 * event + static_cast<uint32_t>(i), (*words)[2 * first + i], seq});
             host::Expect e = expect_status(status);
             e.expect = static_cast<uint16_t>(seq + 1);
             double sent_us = now_us();
@@ -1252,6 +1262,16 @@ void event_record(const host::Record &record, double received_us)
     unsigned lane = record.bits(121, 120);
     uint64_t index = record.bits(90, 72);
     uint64_t position = record.wide(62, 15);
+    for (Runner::ListLoad &load : r.list_loads)
+        if (record.bits(71, 71) == load.half && record.bits(70, 63) == r.c.lists[load.list].gen) {
+            check_record_time(record, received_us);
+            load.records[lane].push_back(record);
+            if (r.verbose)
+                std::printf("list record lane %u index %llu position %llu status %u at %.1f us\n", lane,
+                            static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
+                            record.bits(124, 122), received_us);
+            return;
+        }
     bool current = false;
     const dpm::EventRecord *match = model_record(lane, index, position, &current);
     r.event_bits[{lane, index, position}] = record;
@@ -1913,11 +1933,111 @@ void check_stop_counts()
     }
 }
 
+// ============================================================================
+// Lists loaded by the case
+// ============================================================================
+// Every play of such a list, from the first event of its first iteration,
+// must be logged once, APPLIED, NO_SYMBOL or LATE, at position
+// B + k PERIOD + POS with one activation position B for every lane, and
+// the records of a lane must follow its plays without a gap. Every play up
+// to the last word compared before the counter reads must be logged.
+size_t judge_lists(uint64_t last_word, bool report)
+{
+    Runner &r = *runner;
+    size_t missing = 0;
+    const dpm::LinkConfig &config = r.c.config;
+    uint64_t stream = 4ull * (config.align_len + config.tps1_len + config.tps2_len);
+    uint64_t reached = r.check->origin() + 4 * (last_word + config.align_len) - std::min<uint64_t>(stream, 4 * (last_word + config.align_len));
+    for (const Runner::ListLoad &load : r.list_loads) {
+        const dpm::Schedule &list = r.c.lists[load.list];
+        std::string name = "list of generation " + std::to_string(list.gen) + " in half " + std::to_string(load.half);
+
+        // Activation position from the earliest record of any lane
+        bool any = false;
+        uint64_t base = 0;
+        for (unsigned lane = 0; lane < 4; ++lane)
+            for (const host::Record &record : load.records[lane]) {
+                uint64_t index = record.bits(90, 72);
+                uint64_t position = record.wide(62, 15);
+                if (index >= list.events.size() || position < list.events[index].pos)
+                    continue;
+                uint64_t start = position - list.events[index].pos;
+                start -= start % list.period;
+                if (!any || start < base)
+                    base = start;
+                any = true;
+            }
+        if (!any) {
+            ++missing;
+            if (report)
+                r.fail("log: no EVENT record of the " + name);
+            continue;
+        }
+
+        uint64_t logged = 0;
+        for (unsigned lane = 0; lane < 4; ++lane) {
+            std::vector<size_t> indices;
+            for (size_t i = 0; i < list.events.size(); ++i)
+                if (list.events[i].lane == lane)
+                    indices.push_back(i);
+            const std::vector<host::Record> &records = load.records[lane];
+            size_t next = 0;
+            for (uint64_t play = 0; !indices.empty(); ++play) {
+                const dpm::Event &event = list.events[indices[play % indices.size()]];
+                uint64_t index = indices[play % indices.size()];
+                uint64_t position = base + play / indices.size() * list.period + event.pos;
+                if (next >= records.size()) {
+                    if (position + config.skew[lane] + 64 < reached && !report)
+                        ++missing;
+                    if (position + config.skew[lane] + 64 < reached && report) {
+                        char text[200];
+                        std::snprintf(text, sizeof text, "log: %s: no record of lane %u index %llu at position %llu "
+                                      "(iteration %llu from %llu), which the stream has passed", name.c_str(), lane,
+                                      static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
+                                      static_cast<unsigned long long>(play / indices.size()),
+                                      static_cast<unsigned long long>(base));
+                        r.fail(text);
+                    }
+                    break;
+                }
+                const host::Record &record = records[next++];
+                unsigned status = record.bits(124, 122);
+                bool fields = record.bits(119, 117) == event.point && record.bits(116, 107) == event.mask &&
+                              record.bits(106, 91) == event.tag;
+                if (record.bits(90, 72) != index || record.wide(62, 15) != position || !fields ||
+                    (status != dpm::APPLIED && status != dpm::NO_SYMBOL && status != dpm::LATE)) {
+                    if (!report)
+                        break;
+                    char text[240];
+                    std::snprintf(text, sizeof text, "log: %s: lane %u record %s (index %u, position %llu, status %u), "
+                                  "expected the play of index %llu at position %llu (iteration %llu from %llu)",
+                                  name.c_str(), lane, record.hex().c_str(), record.bits(90, 72),
+                                  static_cast<unsigned long long>(record.wide(62, 15)), status,
+                                  static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
+                                  static_cast<unsigned long long>(play / indices.size()),
+                                  static_cast<unsigned long long>(base));
+                    r.fail(text);
+                    break;
+                }
+                ++logged;
+            }
+        }
+        if (report)
+            r.notes.push_back("log: " + name + " activated at position " + std::to_string(base) + ", " +
+                              std::to_string(logged) + " plays logged in order");
+    }
+    return missing;
+}
+
 void check_counters(uint64_t from_word, uint64_t to_word)
 {
     Runner &r = *runner;
     if (!r.check->modelled()) {
         r.notes.push_back("counters not checked, the last segment has no model");
+        return;
+    }
+    if (r.check->left()) {
+        r.notes.push_back("counters not checked, the case loaded a list that the model does not play");
         return;
     }
     uint64_t quiet = r.c.ethernet ? kHostQuietWords : kQuietWords;
@@ -2037,7 +2157,16 @@ void start_case_event(const tb::CaseEvent &event)
         queue_poll(event.addr, event.value, event.mask, now_us());
         return;
     case tb::Action::HostSched:
-        queue_sched_write(event.half, event.status, event.unconfirmed);
+        // The model plays the case's list only, so the stream is not compared
+        // once the case loads another
+        if (event.list >= 0 && event.status == host::OK) {
+            r.check->leave_model(r.check->words());
+            Runner::ListLoad load;
+            load.half = event.half;
+            load.list = event.list;
+            r.list_loads.push_back(load);
+        }
+        queue_sched_write(event.half, event.status, event.unconfirmed, event.list);
         return;
     case tb::Action::HostTable:
         queue_table_write(event.half, event.status, event.table_set);
@@ -2785,7 +2914,8 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
         // Every record confirmed before the counter reads must reach the host
         if (r.drain_start_us == 0)
             r.drain_start_us = now_us();
-        if (!r.active && r.queue.empty() && missing_records(r.final_word).size() <= r.lost) {
+        if (!r.active && r.queue.empty() && missing_records(r.final_word).size() <= r.lost &&
+            judge_lists(r.final_word, false) == 0) {
             queue_op(request_op(make_request(host::LOG_STOP), expect_status(host::OK), [](const host::Response &) {
                 runner->stage = Stage::Done;
             }));
@@ -3147,6 +3277,7 @@ int main(int argc, char **argv)
                 r.fail("log: no GAP record of the control reset");
             check_stop_logs();
             check_stop_counts();
+            judge_lists(r.final_word, true);
 
             // Every training record of every run, once
             std::vector<dpm::EventRecord> training = r.stop_training;
@@ -3270,6 +3401,10 @@ int main(int argc, char **argv)
         r.fail(std::to_string(r.deferred.size()) + " register accesses waited for a stopped link that never came");
     if (r.checkpoints_compared)
         r.notes.push_back(std::to_string(r.checkpoints_compared) + " checkpoints compared with the model");
+    if (r.check->left())
+        r.notes.push_back(std::to_string(r.check->left_words()) + " words from word " +
+                          std::to_string(r.check->left_from()) + " not compared, the case loaded a list "
+                          "that the model does not play");
     for (const std::string &text : r.notes)
         std::printf("note: %s\n", text.c_str());
     if (r.c.ethernet)
