@@ -22,7 +22,7 @@ TB_CASES := $(sort $(wildcard tests/cases/top/*.case))
 # and run by make tb-waiting. Sink cases that simulate several milliseconds
 # of AUX traffic and hot-plug timing run in tb-sink-long instead of CI.
 TB_WAITING := uhbr_clock_resume
-TB_SINK_LONG := aux_defer_timeout hpd_irq_intact hpd_irq_lost hpd_unplug train_tps4 train_uhbr
+TB_SINK_LONG := aux_defer_timeout hpd_irq_intact hpd_irq_lost hpd_unplug plug_auto_pause train_tps4 train_uhbr
 TB_NAMES := $(filter-out $(TB_WAITING) $(TB_SINK_LONG) $(REVIEW_LONG) $(REVIEW_FAILING),$(patsubst tests/cases/top/%.case,%,$(TB_CASES)))
 
 TB_VFLAGS := --cc --exe --build --timing -j 0 -O2 -Wno-fatal -Wno-TIMESCALEMOD \

@@ -84,6 +84,14 @@ AuxSink::AuxSink(const SinkSettings &settings, Fail fail) : settings_(settings),
     dpcd_[kFecCapability] = settings.fec ? 0x01 : 0x00;
     dpcd_[kUhbrRates] = settings.uhbr ? 0x01 : 0x00;
     dpcd_[kUhbrInterval] = settings.uhbr_interval;
+
+    // Not yet plugged in
+    if (settings.plug_us > 0) {
+        hpd_level_ = false;
+        unplugged_ = true;
+        retrain_expected_ = true;
+        schedule_hpd(settings.plug_us * 1e6, true);
+    }
 }
 
 uint8_t AuxSink::dpcd(uint32_t address) const

@@ -36,6 +36,7 @@ struct SinkSettings {
     std::array<unsigned, 4> emphasis{}; // lowest pre-emphasis that equalizes it
     unsigned preset = 0;                // TX FFE preset that equalizes the 128b/132b lane
     bool never_lock = false;            // no lane ever reaches CR_DONE
+    double plug_us = 0;                 // HPD low from time zero until then, 0 for plugged in
     std::vector<AuxFault> faults;
 };
 

@@ -230,6 +230,8 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                 s.fec = false;
             } else if (what == "never_lock" && count(2, 2)) {
                 s.never_lock = true;
+            } else if (what == "plug" && count(3, 3) && real_number(w[2], s.plug_us) && s.plug_us > 0) {
+                // Plugged into a stream that LINK_CFG.AUTO already runs
             } else if ((what == "nack" || what == "defer" || what == "mute") && count(4, 4) && number(w[2], v[0]) &&
                        v[0] > 0 && number(w[3], v[1]) && v[1] > 0) {
                 AuxFault fault;
@@ -241,7 +243,7 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                 s.faults.push_back(fault);
             } else {
                 return bad("sink takes: rate CODE, interval N, uhbr_interval N, preset N, swing A B C D, "
-                           "emphasis A B C D, tps3, tps4, no_fec, never_lock, or nack, defer or mute FIRST COUNT");
+                           "emphasis A B C D, tps3, tps4, no_fec, never_lock, plug US, or nack, defer or mute FIRST COUNT");
             }
         } else if (key == "expect" && count(4, 4) && w[1] == "link" && number(w[2], v[0]) && number(w[3], v[1]) &&
                    v[0] <= 0xFFFFFFFF && v[1] <= 0xFFFFFFFF) {

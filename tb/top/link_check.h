@@ -79,6 +79,14 @@ public:
         }
     }
     bool left() const { return left_; }
+
+    // Lane position that a lane of zero skew carries in a word of the segment
+    uint64_t word_position(uint64_t word) const
+    {
+        uint64_t stream = 4ull * (lengths_.align_len + lengths_.tps1_len + lengths_.tps2_len);
+        uint64_t symbol = 4 * (word + lengths_.align_len);
+        return origin_ + (symbol > stream ? symbol - stream : 0);
+    }
     uint64_t left_from() const { return left_from_; }
     uint64_t left_words() const { return left_words_; }
 

@@ -39,6 +39,8 @@ constexpr double kOscHz = 25e6;
 constexpr double kBoardResetPs = 2e6;
 constexpr double kStoppedPollPs = 1000.0;
 
+constexpr unsigned kLinkAlign = 1;          // link_state_t
+constexpr unsigned kLinkStream = 6;
 constexpr uint32_t kRegId = 0x000;
 constexpr uint32_t kRegStatus = 0x001;
 constexpr uint32_t kRegLinkCfg = 0x002;
@@ -66,6 +68,7 @@ constexpr unsigned kBringUpCycles = 25000;   // ctrl cycles, 500 us
 constexpr uint64_t kQuietWords = 64;
 constexpr uint64_t kStallLimit = 30000;      // ctrl cycles, 600 us
 constexpr unsigned kForceStall = 4;
+constexpr unsigned kStopLeadWords = 64;      // stop position ahead of the card's last word
 constexpr uint64_t kSinkSettleWords = 4000;  // after a training, until the firmware has reported it
 
 // Ethernet host
@@ -243,6 +246,8 @@ struct Runner {
     uint64_t resume_points = 0;
     bool resume_found = false;
     bool run_start = false;
+    bool streamed = false;              // the link reached STREAM since the core start
+    bool fresh_first = false;           // next checkpoint is the first of a fresh stream
     uint64_t restart_checkpoint = 0;
     uint64_t stops = 0;
     uint64_t seek_cycles = 0;           // clk_sram cycles of prefetch seeks checked
@@ -254,6 +259,7 @@ struct Runner {
     // Log across card clock stops
     struct StopLog {
         uint64_t received = 0;                     // words the card had received
+        uint64_t last_position = 0;                // lane position of the last of them
         uint64_t segment = 0;                      // index of the segment after the stop
         unsigned old_rate = 1;                     // LINK_CFG.RATE before and after
         unsigned new_rate = 1;
@@ -428,6 +434,7 @@ extern "C" int tb_card_quarter(double now, svBit *level, double *quarter, double
         r.card_restart_ps = now + r.stop_length_us * 1e6;
         Runner::StopLog stop;
         stop.received = r.check->words();
+        stop.last_position = r.check->word_position(stop.received ? stop.received - 1 : 0);
         stop.segment = r.check->segments();
         stop.old_rate = r.rate_code;
         stop.origin = r.check->origin();
@@ -1763,7 +1770,7 @@ void configure()
         const char *name;
     };
     std::vector<Write> writes = {
-        {kRegLinkCfg, (c.uhbr ? 2u : c.rbr ? 0u : 1u) | (config.fec ? 4u : 0u) | (c.sink ? 0u : 8u), 0xF, "LINK_CFG"},
+        {kRegLinkCfg, (c.uhbr ? 2u : c.rbr ? 0u : 1u) | (config.fec ? 4u : 0u) | (c.sink && c.sink_settings.plug_us == 0 ? 0u : 8u), 0xF, "LINK_CFG"},
         {kRegAlignLen, config.align_len, 0xFFFF, "ALIGN_LEN"},
         {kRegTps1Len, config.tps1_len, 0xFFFF, "TPS1_LEN"},
         {kRegTps2Len, config.tps2_len, 0xFFFF, "TPS2_LEN"},
@@ -2240,15 +2247,25 @@ extern "C" void tb_path_reset(unsigned int side, svBit level, svBit at_edge, svB
 
 // Core cycles in IDLE after a core reset release, which the 128b/132b lane
 // counts from
+static void fresh_checkpoints();
+
 extern "C" void tb_core_start(unsigned int idle_cycles)
 {
     Runner &r = *runner;
     if (r.check)
         r.check->core_started(idle_cycles);
 
-    // The ring is kept through a resume only. A resumed run gets a model
-    // restarted at the same resume point, because its lanes drop the events
-    // that they logged before the stop, and its checkpoint keys skip them.
+    r.streamed = false;
+    fresh_checkpoints();
+}
+
+// The ring is kept through a resume only. A resumed run gets a model
+// restarted at the same resume point, because its lanes drop the events
+// that they logged before the stop, and its checkpoint keys skip them.
+static void fresh_checkpoints()
+{
+    Runner &r = *runner;
+    r.fresh_first = !r.resume_found && !r.c.uhbr;
     if (!r.resume_found)
         r.ring.clear();
     r.run_start = true;
@@ -2372,6 +2389,14 @@ extern "C" void tb_checkpoint(long long position, unsigned int frame, unsigned i
     }
     r.ring.push_back(entry);
 
+    // A fresh stream starts at lane position 0
+    if (r.fresh_first && entry.position != 0) {
+        std::snprintf(text, sizeof text, "checkpoint at position %llu is the first of a fresh stream, which starts "
+                      "at lane position 0", static_cast<unsigned long long>(entry.position));
+        r.fail(text);
+    }
+    r.fresh_first = false;
+
     // The LFSR and SYNC phase of a 128b/132b checkpoint do not reach the
     // testbench, so the fields that both codings hold are compared
     dpm::Checkpoint uhbr_point;
@@ -2494,6 +2519,17 @@ extern "C" void tb_resume_point(svBit found, svBit from_event, long long positio
     if (!from_event && resume != stop)
         r.fail("resume point R " + std::to_string(resume) + " without an unconfirmed event, stop position " +
                std::to_string(stop));
+
+    // STOP_POS is the assembly's last word, which runs ahead of the card by
+    // the lane pipeline, the gearbox FIFO and the words lost at the stop
+    if (!r.stop_logs.empty() && !r.stop_logs.back().reported && r.stop_logs.back().received &&
+        (stop < r.stop_logs.back().last_position || stop > r.stop_logs.back().last_position + 4 * kStopLeadWords)) {
+        std::snprintf(text, sizeof text, "stop %zu: stop position %llu, the card's last word carried position %llu, "
+                      "so it must lie from there to %u words beyond", r.stop_logs.size(),
+                      static_cast<unsigned long long>(stop),
+                      static_cast<unsigned long long>(r.stop_logs.back().last_position), kStopLeadWords);
+        r.fail(text);
+    }
     if (r.c.uhbr) {
         std::snprintf(text, sizeof text, "resume point %llu: R %llu (%s), checkpoint %llu, stop position %llu",
                       static_cast<unsigned long long>(r.resume_points), static_cast<unsigned long long>(resume),
@@ -2963,10 +2999,22 @@ extern "C" void tb_sink_pins(double now, svBit *aux, svBit *hpd, double *hold)
     *hold = wait;
 }
 
+// A LINK_CMD pause returns a running link to ALIGN without a core reset.
+// The stream after it starts afresh, so the link is compared with a fresh
+// model and the checkpoints start again at position 0.
 extern "C" void tb_link_state(unsigned int cycle, unsigned int state)
 {
-    if (runner->check)
-        runner->check->state_change(cycle, state);
+    Runner &r = *runner;
+    bool pause = state == kLinkAlign && r.streamed;
+    r.streamed = state == kLinkStream || (r.streamed && !pause);
+    if (pause && r.c.sink_settings.plug_us > 0 && r.check && r.check->expected() == tb::After::Continue) {
+        r.check->expect(tb::After::Restart);
+        r.resume_found = false;
+        fresh_checkpoints();
+        r.notes.push_back("LINK_CMD pause of the running stream at core cycle " + std::to_string(cycle));
+    }
+    if (r.check)
+        r.check->state_change(cycle, state);
 }
 
 // ============================================================================
