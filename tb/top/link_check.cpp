@@ -70,6 +70,7 @@ LinkCheck::LinkCheck(const LinkSetup &setup)
     : setup_(setup), placed_(placed_faults(setup.schedule, setup.positions)), lengths_(setup.config)
 {
     tables_ = setup.tables;
+    stream_tables_ = setup.tables;
 }
 
 void LinkCheck::core_started(uint64_t idle_cycles)
@@ -300,8 +301,12 @@ void LinkCheck::build_model(After after)
                        {dpm::Phase::TPS2, config.tps2_len},
                        {dpm::Phase::STREAM, 0}};
         sink.train = train;
+        // The sink places the checkpoint by the frames of every set since
+        // the stream start
         retire_sink();
-        sink_.reset(new SinkView(tables_, sink));
+        sink_.reset(new SinkView(stream_tables_, sink));
+        for (const auto &swap : stream_swaps_)
+            sink_->swap_tables(swap.first, swap.second);
         sink_records_ = 0;
         sink_resumed_ = true;
         stream_made_ = false;
@@ -309,6 +314,8 @@ void LinkCheck::build_model(After after)
     }
     origin_ = 0;
     resume_model_.reset();
+    stream_tables_ = tables_;
+    stream_swaps_.clear();
     std::vector<dpm::TrainEvent> train = after == After::Restart ? std::vector<dpm::TrainEvent>{} : setup_.train;
 
     // The 128b/132b model counts its cycles from the core reset release and
@@ -437,6 +444,7 @@ void LinkCheck::apply_swaps()
         if (uhbr_sink_)
             uhbr_sink_->swap_tables(swap.frame, swap.tables);
         tables_ = swap.tables;
+        stream_swaps_.push_back({swap.frame, swap.tables});
         swaps_.pop_front();
     }
 }
@@ -729,7 +737,7 @@ bool LinkCheck::stop_at(uint64_t stop_position, uint64_t resume, bool from_event
             return false;
         }
         bool marks_agree = true;
-        for (unsigned lane = 0; lane < 4; ++lane) {
+        for (unsigned lane = 0; lane < 4 && !marks_unknown_; ++lane) {
             bool valid = point.has_mark[lane];
             marks_agree = marks_agree && valid == mark_valid[lane] && (!valid || point.mark[lane] == mark_key[lane]);
         }
@@ -848,7 +856,7 @@ bool LinkCheck::stop_uhbr_at(uint64_t stop_position, uint64_t resume, bool from_
             continue;
         }
         bool marks_agree = true;
-        for (unsigned lane = 0; lane < 4; ++lane) {
+        for (unsigned lane = 0; lane < 4 && !marks_unknown_; ++lane) {
             const dpm::FetchKey &key = point.mark[lane];
             bool valid = point.has_mark[lane];
             marks_agree = marks_agree && valid == mark_valid[lane] &&

@@ -80,6 +80,9 @@ public:
     }
     bool left() const { return left_; }
 
+    // The case cleared RUN, so the design's marks are not the model's
+    void marks_unknown() { marks_unknown_ = true; }
+
     // Lane position that a lane of zero skew carries in a word of the segment
     uint64_t word_position(uint64_t word) const
     {
@@ -176,6 +179,8 @@ private:
     };
     std::deque<Swap> swaps_;
     dpm::Tables tables_;
+    dpm::Tables stream_tables_;                                    // set at the stream start
+    std::vector<std::pair<uint64_t, dpm::Tables>> stream_swaps_;   // frame and set of each swap since
     bool stream_made_ = false;
 
     LinkSetup setup_;
@@ -210,6 +215,7 @@ private:
     bool comparing_ = false;
     bool modelled_ = false;
     bool left_ = false;
+    bool marks_unknown_ = false;
     uint64_t left_from_ = 0;
     uint64_t left_words_ = 0;
     After after_ = After::Fresh;

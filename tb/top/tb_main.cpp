@@ -1750,10 +1750,13 @@ void note_schedule_write(uint32_t addr, uint32_t value)
 {
     Runner &r = *runner;
     if (addr == kRegSchedCtrl) {
-        if (!(value & 1u))
+        if (!(value & 1u)) {
             r.run_cleared = true;
-        else if (r.run_cleared)
+            if (r.check)
+                r.check->marks_unknown();
+        } else if (r.run_cleared) {
             r.run_half = value >> 2 & 1u;
+        }
     } else if (addr == kRegSchedCount0 || addr == kRegSchedGen0 + 1) {
         r.half_count[addr == kRegSchedGen0 + 1] = value & 0xFFFFF;
     } else if (addr == kRegSchedGen0 || addr == kRegSchedGen0 + 4) {
