@@ -54,6 +54,9 @@ public:
     // time-out
     void set_breakage(const std::string &breakage) { breakage_ = breakage; }
 
+    // The card clock stopped, so the source trains the link again
+    void expect_retrain() { retrain_expected_ = true; }
+
     // Pins: the request as the source drives it, and the sink's levels
     // from now on with the time in ps until they next change
     void aux_pins(double now, bool oe, bool level);

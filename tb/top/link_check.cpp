@@ -749,7 +749,9 @@ bool LinkCheck::stop_at(uint64_t stop_position, uint64_t resume, bool from_event
             return true;
         }
         if (tried.empty())
-            tried = "R " + std::to_string(point.position) + " at depth " + std::to_string(depth);
+            tried = "R " + std::to_string(point.position) + ", checkpoint " +
+                    std::to_string(point.checkpoint.position) + " and the marks" +
+                    mark_text(point.has_mark, point.mark) + " at depth " + std::to_string(depth);
     }
     *why = "no confirmation depth gives R " + std::to_string(resume) + ", checkpoint " +
            std::to_string(checkpoint) + " and the marks" + mark_text(mark_valid, mark_key) +

@@ -247,6 +247,7 @@ struct Runner {
     bool resume_found = false;
     bool run_start = false;
     bool streamed = false;              // the link reached STREAM since the core start
+    bool plugged = false;               // the sink of sink plug is in
     bool fresh_first = false;           // next checkpoint is the first of a fresh stream
     uint64_t restart_checkpoint = 0;
     uint64_t stops = 0;
@@ -260,6 +261,7 @@ struct Runner {
     struct StopLog {
         uint64_t received = 0;                     // words the card had received
         uint64_t last_position = 0;                // lane position of the last of them
+        bool positioned = false;                   // known, the segment being modelled
         uint64_t segment = 0;                      // index of the segment after the stop
         unsigned old_rate = 1;                     // LINK_CFG.RATE before and after
         unsigned new_rate = 1;
@@ -435,6 +437,7 @@ extern "C" int tb_card_quarter(double now, svBit *level, double *quarter, double
         Runner::StopLog stop;
         stop.received = r.check->words();
         stop.last_position = r.check->word_position(stop.received ? stop.received - 1 : 0);
+        stop.positioned = r.check->modelled() && !r.check->waiting() && stop.received;
         stop.segment = r.check->segments();
         stop.old_rate = r.rate_code;
         stop.origin = r.check->origin();
@@ -2118,6 +2121,8 @@ void start_case_event(const tb::CaseEvent &event)
     case tb::Action::ClockStop:
         ++r.stops;
         r.stop_requested = true;
+        if (r.sink)
+            r.sink->expect_retrain();
         r.stop_length_us = event.length;
         if (r.c.rearm) {
             r.rearm_pending = true;
@@ -2525,7 +2530,7 @@ extern "C" void tb_resume_point(svBit found, svBit from_event, long long positio
 
     // STOP_POS is the assembly's last word, which runs ahead of the card by
     // the lane pipeline, the gearbox FIFO and the words lost at the stop
-    if (!r.stop_logs.empty() && !r.stop_logs.back().reported && r.stop_logs.back().received &&
+    if (!r.stop_logs.empty() && !r.stop_logs.back().reported && r.stop_logs.back().positioned &&
         (stop < r.stop_logs.back().last_position || stop > r.stop_logs.back().last_position + 4 * kStopLeadWords)) {
         std::snprintf(text, sizeof text, "stop %zu: stop position %llu, the card's last word carried position %llu, "
                       "so it must lie from there to %u words beyond", r.stop_logs.size(),
@@ -2890,6 +2895,14 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
             r.notes.push_back(text);
         }
 
+        // The firmware stops a running link before it trains a sink that
+        // is plugged in, and the stream resumes after the training
+        if (r.sink && r.c.sink_settings.plug_us > 0 && !r.plugged && now_us() >= r.c.sink_settings.plug_us) {
+            r.plugged = true;
+            ++r.stops;
+            r.check->expect(tb::After::Resume);
+        }
+
         // With a sink the words of a case count from the first trained
         // segment that the model follows
         if (r.sink && !r.stream_known && r.check->comparing() && !r.check->waiting()) {
@@ -3002,19 +3015,19 @@ extern "C" void tb_sink_pins(double now, svBit *aux, svBit *hpd, double *hold)
     *hold = wait;
 }
 
-// A LINK_CMD pause returns a running link to ALIGN without a core reset.
-// The stream after it starts afresh, so the link is compared with a fresh
-// model and the checkpoints start again at position 0.
+// A running link that returns to ALIGN without a core reset starts a new
+// stream at frame 0, which must start at lane position 0 as well, so the
+// checkpoints are checked from an empty ring
 extern "C" void tb_link_state(unsigned int cycle, unsigned int state)
 {
     Runner &r = *runner;
     bool pause = state == kLinkAlign && r.streamed;
     r.streamed = state == kLinkStream || (r.streamed && !pause);
-    if (pause && r.c.sink_settings.plug_us > 0 && r.check && r.check->expected() == tb::After::Continue) {
-        r.check->expect(tb::After::Restart);
+    if (pause) {
         r.resume_found = false;
         fresh_checkpoints();
-        r.notes.push_back("LINK_CMD pause of the running stream at core cycle " + std::to_string(cycle));
+        r.notes.push_back("running stream returned to ALIGN without a core reset at core cycle " +
+                          std::to_string(cycle));
     }
     if (r.check)
         r.check->state_change(cycle, state);
