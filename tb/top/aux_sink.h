@@ -36,6 +36,7 @@ struct SinkSettings {
     std::array<unsigned, 4> emphasis{}; // lowest pre-emphasis that equalizes it
     unsigned preset = 0;                // TX FFE preset that equalizes the 128b/132b lane
     bool never_lock = false;            // no lane ever reaches CR_DONE
+    double plug_us = 0;                 // HPD low from time zero until then, 0 for plugged in
     std::vector<AuxFault> faults;
 };
 
@@ -52,6 +53,9 @@ public:
     // the last byte of every read reply, late replies after the source's
     // time-out
     void set_breakage(const std::string &breakage) { breakage_ = breakage; }
+
+    // The card clock stopped, so the source trains the link again
+    void expect_retrain() { retrain_expected_ = true; }
 
     // Pins: the request as the source drives it, and the sink's levels
     // from now on with the time in ps until they next change

@@ -17,7 +17,7 @@ namespace tb {
 enum class Action {
     Reset, Stall, ClockStop, Write, Read,
     HostWrite, HostRead, HostSched, HostPoll, HostTable, HostTableWord, HostSwap, HostBanks, HostBanksPoll, PhyLink,
-    SinkIrq, SinkUnplug, Hold, LockDip
+    SinkIrq, SinkUnplug, Hold, LockDip, StopCounters
 };
 enum class Domain { Core = 0, Gear = 1, Sram = 2, Ctrl = 3, EthTx = 5, EthRx = 6 };
 
@@ -37,6 +37,7 @@ struct CaseEvent {
     int rate = -1;            // clock stop: LINK_CFG.RATE of the returning card clock
     int table_set = -1;       // host table writes: entry of Case::table_sets, else the case's tables
     uint32_t flip = 0;        // one-word table write: bits changed against the bank image
+    int list = -1;            // host schedule writes: entry of Case::lists, else the case's list
     bool drop = false;        // IRQ_HPD with the lane status lost
     bool shared_edge = false; // lock dip: on a clk_sram edge shared with clk_ctrl
 };
@@ -62,6 +63,7 @@ struct Case {
     bool rbr = false;             // LINK_CFG.RATE RBR, card clock 81 MHz
     dpm::Tables tables;
     std::vector<dpm::Tables> table_sets;   // written by host table events
+    std::vector<dpm::Schedule> lists;      // written by host schedule events that name a file
     dpm::LinkConfig config;
     dpm::Schedule schedule;
     std::vector<dpm::TrainEvent> train;

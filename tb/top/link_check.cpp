@@ -70,6 +70,7 @@ LinkCheck::LinkCheck(const LinkSetup &setup)
     : setup_(setup), placed_(placed_faults(setup.schedule, setup.positions)), lengths_(setup.config)
 {
     tables_ = setup.tables;
+    stream_tables_ = setup.tables;
 }
 
 void LinkCheck::core_started(uint64_t idle_cycles)
@@ -119,6 +120,8 @@ void LinkCheck::align_end(uint64_t align_words, uint64_t after_lock)
     ++segments_;
     words_ = 0;
     segment_mismatches_ = 0;
+    if (left_)
+        left_from_ = 0;
 
     if (after_lock < CardModel::kReportWords)
         fail("card locked " + std::to_string(after_lock) +
@@ -299,14 +302,21 @@ void LinkCheck::build_model(After after)
                        {dpm::Phase::TPS2, config.tps2_len},
                        {dpm::Phase::STREAM, 0}};
         sink.train = train;
+        // The sink places the checkpoint by the frames of every set since
+        // the stream start
         retire_sink();
-        sink_.reset(new SinkView(tables_, sink));
+        sink_.reset(new SinkView(stream_tables_, sink));
+        for (const auto &swap : stream_swaps_)
+            sink_->swap_tables(swap.first, swap.second);
         sink_records_ = 0;
         sink_resumed_ = true;
+        stream_made_ = false;
         return;
     }
     origin_ = 0;
     resume_model_.reset();
+    stream_tables_ = tables_;
+    stream_swaps_.clear();
     std::vector<dpm::TrainEvent> train = after == After::Restart ? std::vector<dpm::TrainEvent>{} : setup_.train;
 
     // The 128b/132b model counts its cycles from the core reset release and
@@ -402,15 +412,17 @@ void LinkCheck::apply_swaps()
             swaps_.pop_front();
             continue;
         }
-        if (resume_model_ || uhbr_resume_model_) {
+        if (uhbr_resume_model_) {
             fail("table swap at frame " + std::to_string(swap.frame) + " with the resume model, not modelled");
             swaps_.pop_front();
             continue;
         }
-        if (!model_ && !uhbr_model_)
+        if (!model_ && !uhbr_model_ && !resume_model_)
             return;
 
-        uint64_t made = model_ ? model_->frame() : uhbr_model_->frame();
+        // The resume model counts the frame of its next word, the others
+        // that of the last word made
+        uint64_t made = resume_model_ ? resume_model_->frame() : model_ ? model_->frame() : uhbr_model_->frame();
         bool due = swap.frame == 0 ? !stream_made_ : stream_made_ && made + 1 == swap.frame;
         bool late = swap.frame == 0 ? stream_made_ : stream_made_ && made + 1 > swap.frame;
         if (late) {
@@ -422,7 +434,9 @@ void LinkCheck::apply_swaps()
         if (!due)
             return;
 
-        if (model_)
+        if (resume_model_)
+            resume_model_->swap_tables(swap.tables);
+        else if (model_)
             model_->swap_tables(swap.tables);
         else
             uhbr_model_->swap_tables(swap.tables);
@@ -431,6 +445,7 @@ void LinkCheck::apply_swaps()
         if (uhbr_sink_)
             uhbr_sink_->swap_tables(swap.frame, swap.tables);
         tables_ = swap.tables;
+        stream_swaps_.push_back({swap.frame, swap.tables});
         swaps_.pop_front();
     }
 }
@@ -570,7 +585,9 @@ void LinkCheck::data(const PairWord &word)
     if (waiting_)
         return;
     if (held_.size() > kHeldWords) {
-        if (setup_.uhbr)
+        if (left_ && words_ - 1 - kHeldWords >= left_from_)
+            ++left_words_;
+        else if (setup_.uhbr)
             compare_uhbr(words_ - 1 - kHeldWords, held_.front());
         else
             compare(words_ - 1 - kHeldWords, held_.front());
@@ -724,7 +741,7 @@ bool LinkCheck::stop_at(uint64_t stop_position, uint64_t resume, bool from_event
             return false;
         }
         bool marks_agree = true;
-        for (unsigned lane = 0; lane < 4; ++lane) {
+        for (unsigned lane = 0; lane < 4 && !marks_unknown_; ++lane) {
             bool valid = point.has_mark[lane];
             marks_agree = marks_agree && valid == mark_valid[lane] && (!valid || point.mark[lane] == mark_key[lane]);
         }
@@ -736,7 +753,9 @@ bool LinkCheck::stop_at(uint64_t stop_position, uint64_t resume, bool from_event
             return true;
         }
         if (tried.empty())
-            tried = "R " + std::to_string(point.position) + " at depth " + std::to_string(depth);
+            tried = "R " + std::to_string(point.position) + ", checkpoint " +
+                    std::to_string(point.checkpoint.position) + " and the marks" +
+                    mark_text(point.has_mark, point.mark) + " at depth " + std::to_string(depth);
     }
     *why = "no confirmation depth gives R " + std::to_string(resume) + ", checkpoint " +
            std::to_string(checkpoint) + " and the marks" + mark_text(mark_valid, mark_key) +
@@ -843,7 +862,7 @@ bool LinkCheck::stop_uhbr_at(uint64_t stop_position, uint64_t resume, bool from_
             continue;
         }
         bool marks_agree = true;
-        for (unsigned lane = 0; lane < 4; ++lane) {
+        for (unsigned lane = 0; lane < 4 && !marks_unknown_; ++lane) {
             const dpm::FetchKey &key = point.mark[lane];
             bool valid = point.has_mark[lane];
             marks_agree = marks_agree && valid == mark_valid[lane] &&

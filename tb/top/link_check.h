@@ -70,6 +70,29 @@ public:
     void state_change(uint64_t cycle, unsigned state);
     bool modelled() const { return modelled_; }
 
+    // The case changed the schedule, so no word from this one on is compared
+    void leave_model(uint64_t word)
+    {
+        if (!left_) {
+            left_ = true;
+            left_from_ = word;
+        }
+    }
+    bool left() const { return left_; }
+
+    // The case cleared RUN, so the design's marks are not the model's
+    void marks_unknown() { marks_unknown_ = true; }
+
+    // Lane position that a lane of zero skew carries in a word of the segment
+    uint64_t word_position(uint64_t word) const
+    {
+        uint64_t stream = 4ull * (lengths_.align_len + lengths_.tps1_len + lengths_.tps2_len);
+        uint64_t symbol = 4 * (word + lengths_.align_len);
+        return origin_ + (symbol > stream ? symbol - stream : 0);
+    }
+    uint64_t left_from() const { return left_from_; }
+    uint64_t left_words() const { return left_words_; }
+
     // A trained segment whose model waits for the link to reach STREAM
     bool waiting() const { return waiting_; }
 
@@ -156,6 +179,8 @@ private:
     };
     std::deque<Swap> swaps_;
     dpm::Tables tables_;
+    dpm::Tables stream_tables_;                                    // set at the stream start
+    std::vector<std::pair<uint64_t, dpm::Tables>> stream_swaps_;   // frame and set of each swap since
     bool stream_made_ = false;
 
     LinkSetup setup_;
@@ -189,6 +214,10 @@ private:
     std::vector<std::string> notes_;
     bool comparing_ = false;
     bool modelled_ = false;
+    bool left_ = false;
+    bool marks_unknown_ = false;
+    uint64_t left_from_ = 0;
+    uint64_t left_words_ = 0;
     After after_ = After::Fresh;
     uint64_t words_ = 0;
     std::deque<PairWord> held_;
