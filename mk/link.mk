@@ -226,7 +226,9 @@ $(BANK_BUILD)/broken_%/Vtb_banks: $(BANK_RTL) $(LINK_TABLES) $(BANK_TB) $(BANK_T
 	verilator $(BANK_FLAGS) -Mdir $(@D) $(addprefix $(@D)/rtl/,$(notdir $(BANK_RTL))) $(BANK_TB) \
 	  $(abspath $(BANK_TB_CPP)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-# The sequencer alone with the 128b/132b builder's takes, some left out
+# The sequencer alone with the 128b/132b builder's takes, some left out,
+# and resumed in 8b/10b mode with a swap pending, at line,slot of frame 7
+BANK_RESUME  := 2,40 0,0 5,100 6,100
 BANK_SEQ_RTL := rtl/dp_pkg.sv rtl/link/coding_pkg.sv rtl/link/stream_tables.sv rtl/link/stream_seq.sv
 
 $(BANK_BUILD)/seq/Vstream_seq: $(BANK_SEQ_RTL) $(LINK_TABLES) tb/unit/link/tb_bank_seq.cpp model/include/dpmodel.h \
@@ -252,6 +254,13 @@ bank-unit-test: bank-lint $(BANK_BUILD)/tb/Vtb_banks $(BANK_BUILD)/seq/Vstream_s
 	  timeout 600 $(BANK_BUILD)/seq/Vstream_seq --bank-b-words $(BANK_BUILD)/bank_swap.hex --seed $$seed \
 	    > $$log 2>&1 || { tail -25 $$log; echo "FAIL stream_seq swaps seed $$seed"; exit 1; }; \
 	  grep -q '^PASS$$' $$log || { tail -25 $$log; echo "FAIL stream_seq swaps seed $$seed"; exit 1; }; \
+	  grep '^stream_seq' $$log; \
+	done
+	@for place in $(BANK_RESUME); do \
+	  log=$(BANK_BUILD)/seq/resume_$${place/,/_}.log; \
+	  timeout 600 $(BANK_BUILD)/seq/Vstream_seq --bank-b-words $(BANK_BUILD)/bank_swap.hex --resume $$place \
+	    > $$log 2>&1 || { tail -25 $$log; echo "FAIL stream_seq resume at $$place"; exit 1; }; \
+	  grep -q '^PASS$$' $$log || { tail -25 $$log; echo "FAIL stream_seq resume at $$place"; exit 1; }; \
 	  grep '^stream_seq' $$log; \
 	done
 	@for name in $(BANK_BROKEN); do \

@@ -187,8 +187,14 @@ module stream_seq (
   logic          start_vb;
 
   // The bank and pending swap come from clk_ctrl, which holds them still
-  // from before the release of rst_core_n for as long as the core runs.
-  assign load_bank = first_load ? bank_load ^ bank_load_pending : ~bank_select;
+  // from before the release of rst_core_n for as long as the core runs. A
+  // resume continues its checkpoint's frame on the active bank and takes
+  // the pending swap at the next frame start. It waits for the shadow set
+  // of the swap, so that a resume in the last line can take it there.
+  logic resume_load;
+
+  assign resume_load = resume && !uhbr;
+  assign load_bank   = first_load ? bank_load ^ (bank_load_pending && !resume_load) : ~bank_select;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -211,11 +217,12 @@ module stream_seq (
         LOAD_SETTLE: begin
           load_state   <= first_load ? LOAD_COPY : LOAD_IDLE;
           shadow_ready <= !first_load;
+          if (!first_load) live_valid <= 1'b1;
         end
         LOAD_COPY: begin
           load_state <= LOAD_IDLE;
           first_load <= 1'b0;
-          live_valid <= 1'b1;
+          live_valid <= !resume_load || !swap_pending;
         end
         default:
           if (swap_pending && !shadow_ready) load_state <= LOAD_START;
@@ -530,15 +537,22 @@ module stream_seq (
   // VB-ID flags and the reads of the line before it still need the old
   // bank, so line_minus4 and line_minus5 change at the next line end, the
   // P5 fields with the first pair of the new frame, and each pair carries
-  // its bank. At a rewind the swap is taken for frame 0.
+  // its bank. At a rewind the swap is taken for frame 0, and at a resume in
+  // the last line with the restart.
   logic        last_line_start;
+  logic        resume_last_line;
   logic [13:0] line_minus4;
   logic [13:0] line_minus5;
   logic        p1_bank;
 
   assign last_line_start = advance && line_end && next_y == v_total_last;
   assign switch_banks    = swap_pending && shadow_ready &&
-                           (last_line_start || (seq_state == SEQ_READY && seq_next == SEQ_RESTART));
+                           (last_line_start || (restart && resume_last_line) ||
+                            (seq_state == SEQ_READY && seq_next == SEQ_RESTART));
+
+  always_ff @(posedge clk_core)
+    if (seq_state == SEQ_WAIT)
+      resume_last_line <= resuming && resume_line == v_total_last;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -549,6 +563,10 @@ module stream_seq (
       bank_select    <= load_bank;
       swap_pending   <= bank_swap;
       report_pending <= bank_load_pending;
+      if (resume_load) begin
+        swap_pending   <= bank_swap || bank_load_pending;
+        report_pending <= 1'b0;
+      end
     end else begin
       if (frame_taken) report_pending <= 1'b0;
       if (switch_banks) begin

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_bank_seq.cpp  Sequencer swaps under 128b/132b takes against the model
+// tb_bank_seq.cpp  Sequencer swaps against the model
 // ============================================================================
 #include <array>
 #include <cstdint>
@@ -24,6 +24,9 @@ struct Options {
     std::string bank_b_words;
     unsigned seed = 1;
     unsigned swaps = 4;
+    bool resume = false;
+    unsigned resume_line = 0, resume_slot = 0;
+    uint64_t resume_frame = 7;
 };
 
 bool parse_options(int argc, char **argv, Options &o)
@@ -38,7 +41,11 @@ bool parse_options(int argc, char **argv, Options &o)
             o.seed = static_cast<unsigned>(std::atoi(argv[i + 1]));
         else if (arg == "--swaps")
             o.swaps = static_cast<unsigned>(std::atoi(argv[i + 1]));
-        else
+        else if (arg == "--resume") {
+            o.resume = std::sscanf(argv[i + 1], "%u,%u", &o.resume_line, &o.resume_slot) == 2;
+            if (!o.resume)
+                return false;
+        } else
             return false;
     }
     return (argc % 2) == 1 && !o.bank_b_words.empty();
@@ -62,6 +69,120 @@ struct Report {
     uint64_t frame, taken_words;
 };
 
+// ============================================================================
+// Resume with a swap pending
+// ============================================================================
+// Bank 1 holds B and is active, and a swap to bank 0 (A) is pending while
+// the core is in reset. The core resumes in 8b/10b mode at the given place
+// of frame resume_frame of a stream that has run on B since frame 0. B must
+// build the rest of that frame, and A every frame from the next frame start,
+// where the swap is reported.
+int run_resume(const Options &o, const dpm::Tables &a, const dpm::Tables &b, const std::vector<uint32_t> &words)
+{
+    if (o.resume_line >= b.v_total || o.resume_slot >= b.line_syms || o.resume_slot % 4) {
+        std::printf("FAIL resume place outside bank B\n");
+        return 1;
+    }
+    Vstream_seq top;
+    top.uhbr = 0;
+    top.rst_core_n = 0;
+    top.eval();
+
+    auto tick = [&top]() {
+        top.clk_core = 1;
+        top.eval();
+        top.clk_core = 0;
+        top.eval();
+    };
+    for (unsigned address = 0; address < words.size(); ++address) {
+        top.table_write = 1;
+        top.table_write_bank = 1;
+        top.table_write_address = address & 0x3FF;
+        top.table_write_data = words[address];
+        top.clk_eth_tx = 1;
+        top.eval();
+        top.clk_eth_tx = 0;
+        top.eval();
+    }
+    top.table_write = 0;
+
+    dpm::StreamState place;
+    place.frame = o.resume_frame;
+    place.line = o.resume_line;
+    place.slot = o.resume_slot;
+    place.blanking_starts = o.resume_frame * b.v_total + o.resume_line;
+
+    top.bank_load = 1;
+    top.bank_load_pending = 1;
+    top.resume = 1;
+    top.resume_frame = static_cast<uint32_t>(o.resume_frame);
+    top.resume_line = o.resume_line;
+    top.resume_slot = o.resume_slot;
+    top.resume_bs_count = place.blanking_starts % 512;
+    top.resume_pattern = static_cast<uint16_t>(o.resume_line * b.ystep);
+    top.run_next = 0;
+    top.stall_next = 0;
+    for (unsigned i = 0; i < 4; ++i)
+        tick();
+    top.rst_core_n = 1;
+
+    // The skip to the resume slot ends long before the lanes take. From the
+    // clock after run_next rises, head[0] is taken in every clock.
+    const unsigned wait = 400, clocks = 6000;
+    std::vector<Word> taken;
+    std::vector<Report> reports;
+    for (unsigned clock = 0; clock < clocks; ++clock) {
+        top.run_next = clock >= wait;
+        tick();
+        if (top.bank_swap_taken)
+            reports.push_back({top.bank_swap_frame, taken.size()});
+        if (clock < wait)
+            continue;
+        Word word;
+        for (unsigned lane = 0; lane < 4; ++lane)
+            for (unsigned t = 0; t < 4; ++t)
+                word[lane][t] = head_symbol(top, 0, lane, t);
+        taken.push_back(word);
+    }
+
+    dpm::StreamAssembly assembly(b);
+    assembly.advance();
+    assembly.restore(place);
+    assembly.swap(a);
+    uint64_t mismatches = 0, swap_word = 0;
+    bool swapped = false;
+    for (size_t i = 0; i < taken.size(); ++i) {
+        if (!swapped && !assembly.swap_pending()) {
+            swapped = true;
+            swap_word = i;
+        }
+        bool bad = false;
+        for (unsigned lane = 0; lane < 4; ++lane)
+            for (unsigned t = 0; t < 4; ++t)
+                bad |= taken[i][lane][t] != assembly.symbol(lane, t);
+        if (bad && ++mismatches <= 8)
+            std::printf("ERROR word %zu (frame %llu line %u slot %u, %s) differs from the model\n", i,
+                        (unsigned long long)assembly.state().frame, assembly.state().line, assembly.state().slot,
+                        assembly.swap_pending() ? "B" : "A");
+        assembly.advance();
+    }
+
+    bool reported = reports.size() == 1 && reports[0].frame == o.resume_frame + 1 && swapped &&
+                    reports[0].taken_words == swap_word + 1;
+    if (!reported)
+        std::printf("ERROR %zu swap reports, frame %llu after word %llu, where frame %llu starts at word %llu\n",
+                    reports.size(), reports.empty() ? 0ull : (unsigned long long)reports[0].frame,
+                    reports.empty() ? 0ull : (unsigned long long)reports[0].taken_words,
+                    (unsigned long long)(o.resume_frame + 1), (unsigned long long)swap_word);
+    std::printf("stream_seq resume at frame %llu line %u slot %u with a swap pending: %zu words, bank A from "
+                "word %llu, %llu mismatches\n",
+                (unsigned long long)o.resume_frame, o.resume_line, o.resume_slot, taken.size(),
+                (unsigned long long)swap_word, (unsigned long long)mismatches);
+    bool pass = taken.size() > 5000 && swapped && mismatches == 0 && reported && !Verilated::gotError();
+    std::printf("%s\n", pass ? "PASS" : "FAIL");
+    return pass ? 0 : 1;
+}
+
 }  // namespace
 
 // ============================================================================
@@ -71,7 +192,8 @@ int main(int argc, char **argv)
 {
     Options o;
     if (!parse_options(argc, argv, o)) {
-        std::fprintf(stderr, "usage: tb_bank_seq --bank-b-words FILE [--bank-b TBL] [--seed N] [--swaps N]\n");
+        std::fprintf(stderr, "usage: tb_bank_seq --bank-b-words FILE [--bank-b TBL] [--seed N] [--swaps N] "
+                             "[--resume LINE,SLOT]\n");
         return 2;
     }
     Verilated::commandArgs(argc, argv);
@@ -94,6 +216,8 @@ int main(int argc, char **argv)
         std::printf("FAIL host image must hold 1024 words\n");
         return 1;
     }
+    if (o.resume)
+        return run_resume(o, a, b, words);
 
     Vstream_seq top;
     std::mt19937 random(o.seed);
