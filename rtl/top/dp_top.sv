@@ -737,6 +737,7 @@ module dp_top #(
     .gear_tag        (gear_tag),
     .clk_ctrl        (clk_ctrl),
     .rst_ctrl_n      (rst_ctrl_n),
+    .count_freeze    (link_stop),
     .confirm_count   (confirm_count),
     .applied_count   (applied_count),
     .count_update    (count_update)

@@ -30,6 +30,7 @@ module gearbox #(
   // Counter copies
   input  logic                       clk_ctrl,
   input  logic                       rst_ctrl_n,
+  input  logic                       count_freeze,
   output logic [3:0][31:0]           confirm_count,
   output logic [3:0][31:0]           applied_count,
   output logic                       count_update
@@ -190,9 +191,8 @@ module gearbox #(
   assign gear_pop = pop;
   assign gear_tag = head_tag;
 
-  // The totals count from the registered confirmations, a clock after the
-  // read, because they sit beside the crossing to clk_ctrl and not by the
-  // FIFO.
+  // The totals count at the read, on the same edge as the event log, so
+  // that a clock stop leaves them equal to the log's confirmations.
   logic [3:0][31:0] confirm_total;
   logic [3:0][31:0] applied_total;
 
@@ -208,11 +208,29 @@ module gearbox #(
         confirm_valid[lane]   <= pop & head_tag[lane].valid;
         confirm_applied[lane] <= pop & head_tag[lane].valid & head_tag[lane].applied;
         confirm_id[lane]      <= head_tag[lane].id;
-        if (confirm_valid[lane])   confirm_total[lane] <= confirm_total[lane] + 1'b1;
-        if (confirm_applied[lane]) applied_total[lane] <= applied_total[lane] + 1'b1;
+        if (pop && head_tag[lane].valid)
+          confirm_total[lane] <= confirm_total[lane] + 1'b1;
+        if (pop && head_tag[lane].valid && head_tag[lane].applied)
+          applied_total[lane] <= applied_total[lane] + 1'b1;
       end
     end
   end
+
+  // ==========================================================================
+  // Counter copies
+  // ==========================================================================
+  // Snapshots run freely while clk_gear runs. The last one to leave before
+  // a stop can miss the last confirmations, so count_freeze reads the
+  // totals once more, directly. It comes long after clk_gear has stopped,
+  // and the totals are then static. A gear domain in reset holds the
+  // handshake in reset too, and snapshot_valid low then keeps the copies.
+  logic [3:0][31:0] snapshot_confirm;
+  logic [3:0][31:0] snapshot_applied;
+  logic             snapshot_valid;
+  logic             snapshot_update;
+  logic [3:0][31:0] frozen_confirm;
+  logic [3:0][31:0] frozen_applied;
+  logic             frozen_update;
 
   handshake_sync #(.WIDTH(256)) u_count_sync (
     .src_clk    (clk_gear),
@@ -222,10 +240,24 @@ module gearbox #(
     .src_busy   (),
     .dst_clk    (clk_ctrl),
     .dst_rst_n  (rst_ctrl_n),
-    .dst_data   ({applied_count, confirm_count}),
-    .dst_valid  (),
-    .dst_update (count_update)
+    .dst_data   ({snapshot_applied, snapshot_confirm}),
+    .dst_valid  (snapshot_valid),
+    .dst_update (snapshot_update)
   );
+
+  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n)
+    if (!rst_ctrl_n) frozen_update <= 1'b0;
+    else             frozen_update <= count_freeze && snapshot_valid;
+
+  always_ff @(posedge clk_ctrl)
+    if (count_freeze) begin
+      frozen_confirm <= confirm_total;
+      frozen_applied <= applied_total;
+    end
+
+  assign count_update  = snapshot_update || frozen_update;
+  assign confirm_count = frozen_update ? frozen_confirm : snapshot_confirm;
+  assign applied_count = frozen_update ? frozen_applied : snapshot_applied;
 
 endmodule
 

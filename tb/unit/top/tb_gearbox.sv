@@ -57,6 +57,7 @@ module tb_gearbox;
   reg               gear_arst_n;
   reg               core_arst_n;
   reg               rst_ctrl_n;
+  reg               count_freeze;
   wire              eclk;
   wire              clk_gear;
   wire              rst_gear_n;
@@ -97,6 +98,7 @@ module tb_gearbox;
     .confirm_id      (confirm_id),
     .clk_ctrl        (clk_ctrl),
     .rst_ctrl_n      (rst_ctrl_n),
+    .count_freeze    (count_freeze),
     .confirm_count   (confirm_count),
     .applied_count   (applied_count),
     .count_update    (count_update)
@@ -106,7 +108,7 @@ module tb_gearbox;
   // Core side stimulus
   // ==========================================================================
   // mode 0 sends invalid words, 1 the alignment word, 2 random data with
-  // random tags. Every word the FIFO takes goes into the expected list, as
+  // random tags, 3 random data with a tag on every lane. Every word the FIFO takes goes into the expected list, as
   // it should appear on the pairs.
   localparam integer LIMIT = 8192;
 
@@ -151,7 +153,7 @@ module tb_gearbox;
     bus_word  = random_word();
     for (int lane = 0; lane < 4; lane++) begin
       lane_tag_t tag;
-      tag.valid     = mode == 2 && ($urandom % 3 == 0);
+      tag.valid     = mode == 3 || (mode == 2 && ($urandom % 3 == 0));
       tag.applied   = $urandom % 2;
       tag.id        = $urandom;
       bus_tag[lane] = tag;
@@ -274,6 +276,47 @@ module tb_gearbox;
     end
   end
 
+  // Confirmations at the FIFO read, as the event log takes them, and the
+  // register copies in clk_ctrl
+  integer          read_confirms [4];
+  integer          read_applied  [4];
+  reg [3:0][31:0]  confirm_copy;
+  reg [3:0][31:0]  applied_copy;
+
+  initial begin
+    for (int lane = 0; lane < 4; lane++) begin
+      read_confirms[lane] = 0;
+      read_applied[lane]  = 0;
+    end
+    confirm_copy = '0;
+    applied_copy = '0;
+  end
+
+  always @(posedge clk_gear) begin
+    if (u_dut.pop === 1'b1) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (u_dut.head_tag[lane].valid) begin
+          read_confirms[lane] = read_confirms[lane] + 1;
+          if (u_dut.head_tag[lane].applied) read_applied[lane] = read_applied[lane] + 1;
+        end
+      end
+    end
+  end
+
+  always @(negedge rst_gear_n) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      read_confirms[lane] = 0;
+      read_applied[lane]  = 0;
+    end
+  end
+
+  always @(posedge clk_ctrl) begin
+    if (count_update) begin
+      confirm_copy <= confirm_count;
+      applied_copy <= applied_count;
+    end
+  end
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -322,7 +365,28 @@ module tb_gearbox;
     end
   endtask
 
+  task automatic check_copies(input [8*40-1:0] name, input integer behind);
+    integer wrong;
+    begin
+      wrong = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        integer want_confirm;
+        want_confirm = read_confirms[lane];
+        if (confirm_copy[lane] !== 32'(want_confirm) || applied_copy[lane] !== 32'(read_applied[lane])) begin
+          wrong = wrong + 1;
+          $display("FAIL %0s lane %0d: copies CONFIRM %0d APPLIED %0d, read %0d and %0d", name, lane,
+                   confirm_copy[lane], applied_copy[lane], want_confirm, read_applied[lane]);
+        end
+      end
+      errors = errors + wrong;
+      if (wrong == 0)
+        $display("ok   %0s: copies equal the confirmations read, the last snapshot was %0d behind",
+                 name, behind);
+    end
+  endtask
+
   initial begin
+    count_freeze  = 1'b0;
     eclk_stop     = 1'b1;
     gearing_reset = 1'b1;
     gear_arst_n   = 1'b0;
@@ -394,13 +458,43 @@ module tb_gearbox;
       check_counts("gear reset alone");
     end
 
-    // Loss: edge clock stopped and every cell held in reset
-    eclk_stop     = 1'b1;
-    gearing_reset = 1'b1;
-    gear_arst_n   = 1'b0;
-    core_arst_n   = 1'b0;
-    #100000;
-    expect_quiet("loss");
+    // Loss in mid-traffic in link_ctrl order: the edge clock stops with
+    // the link domains out of reset, the copies take the frozen totals 16
+    // clk_ctrl cycles later, and they hold through the resets that follow.
+    // The stop comes four gear cycles after a snapshot has left, with a
+    // confirmation on every lane in each word, so the last snapshot is
+    // always behind. +plant=4 leaves out the freeze.
+    begin : loss
+      integer         behind;
+      reg [3:0][31:0] held_confirm;
+      reg [3:0][31:0] held_applied;
+      mode = 2; core_cycles(700);
+      mode = 3; core_cycles(20);
+      @(u_dut.u_count_sync.request);
+      repeat (4) @(posedge clk_gear);
+      eclk_stop = 1'b1;
+      repeat (16) @(posedge clk_ctrl);
+      behind = 0;
+      for (int lane = 0; lane < 4; lane++)
+        behind = behind + read_confirms[lane] - confirm_copy[lane] + read_applied[lane] - applied_copy[lane];
+      if (plant != 4) begin
+        @(negedge clk_ctrl) count_freeze = 1'b1;
+        @(negedge clk_ctrl) count_freeze = 1'b0;
+      end
+      repeat (8) @(posedge clk_ctrl);
+      check_copies("loss, frozen totals", behind);
+      held_confirm  = confirm_copy;
+      held_applied  = applied_copy;
+      gearing_reset = 1'b1;
+      gear_arst_n   = 1'b0;
+      core_arst_n   = 1'b0;
+      #100000;
+      expect_quiet("loss");
+      if (confirm_copy !== held_confirm || applied_copy !== held_applied) begin
+        errors = errors + 1;
+        $display("FAIL loss: copies not held through the link domain resets");
+      end
+    end
 
     if (errors != 0) $fatal(1, "FAIL tb_gearbox: %0d errors", errors);
     $display("PASS tb_gearbox");
