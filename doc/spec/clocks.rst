@@ -126,8 +126,9 @@ clk_core    clk_gear    bus word, four lane tags, align    cdc_fifo, LUT RAM,   
                                                                                           at most 8 core cycles
 clk_gear    clk_ctrl    confirmations: four lane tags and  cdc_fifo, EBR, 512 entries     never full, because an entry holds at least one
                         a 12-bit word count, 36 bits                                      unconfirmed event and at most 64 are outstanding
-clk_gear    clk_ctrl    CONFIRM and APPLIED counts         handshake_sync snapshots       the copies in clk_ctrl hold their values through a
-                                                                                          loss
+clk_gear    clk_ctrl    CONFIRM and APPLIED counts         handshake_sync snapshots       a stop replaces the last snapshot with the frozen
+                                                                                          totals, and the copies in clk_ctrl hold them through
+                                                                                          the loss
 clk_core    clk_ctrl    issue entries, one FIFO per lane   cdc_fifo, LUT RAM,             a scheduler holds an event while its lane's FIFO is
                                                            16 entries each                full
 clk_core    clk_ctrl    checkpoints                        cdc_fifo, LUT RAM, 4 entries   one entry per 128 core cycles (8b/10b) or per FEC
@@ -154,7 +155,7 @@ clk_ctrl    clk_eth_tx  bank write marks, clk_ctrl out of  sync_bits, 3 bits    
 clk_ctrl    clk_core    bank select and pending swap at    none, held still from the      sampled once after the core reset is released
                         the core reset release             rise of core_arst_n
 clk_core    clk_ctrl    swap taken with its frame number,  handshake_sync                 a report in flight at a core reset is lost, and the
-                        stream starts, end of SETTLING                                    swap is taken again at frame 0
+                        stream starts, end of SETTLING                                    swap is taken again after the restart
 clk_ctrl    clk_core    link command, training arm, bank   handshake_sync, pulse_sync     at most 8 clk_core cycles
                         swap request, schedule hold
 clk_core    clk_ctrl    link state, frame count, swap      handshake_sync snapshots       a snapshot is at most 1 us old
@@ -181,8 +182,8 @@ PLLs        clk_sram,   LOCK of the link PLLs and the      sync_bits, 2 stages  
             clk_ctrl    system PLL
 clk_sram    link        ECLKSYNCB STOP, CLKDIVF and        asynchronous assertion from    within 10 ns of the loss flag, released by link
             primitives  ODDRX2F reset, DCSC selects        the loss flop                  control in clk_ctrl with the clocks running
-clk_gear    clk_ctrl    final word count                   read of a frozen value         read only after the edge clock has been stopped for
-                                                                                          at least 4 clk_ctrl cycles
+clk_gear    clk_ctrl    final word count, CONFIRM and      read of a frozen value         read only after the edge clock has been stopped for
+                        APPLIED totals                                                    at least 4 clk_ctrl cycles
 clk_core    clk_ctrl    final stream position              read of a frozen value         read only after clk_core has been stopped for at
                                                                                           least 4 clk_ctrl cycles
 =========== =========== ================================== ============================== =====================================================

@@ -132,9 +132,9 @@ last line.
 
 The sequencer rewinds when a stream ends and builds the first words of the
 next stream at once. A swap that is pending with its fields loaded at that
-rewind, or that the core loads at the release of its reset, is taken at
-frame 0 of the next stream. A swap that reaches the core after the rewind is
-taken at the first frame start after frame 0.
+rewind, or that the core loads at the release of its reset before a fresh
+stream, is taken at frame 0 of the next stream. A swap that reaches the core
+after the rewind is taken at the first frame start after frame 0.
 
 SETTLING follows from the checkpoint ring in clk_ctrl. It is set from the
 swap until every checkpoint in the ring holds the new bank, which takes
@@ -196,8 +196,8 @@ table. clk_ctrl follows ACTIVE and PENDING in two load registers while link
 control holds the core reset request (core_arst_n) low and freezes them when
 it rises, so they are still when the core samples them in its first cycle
 after the release. A swap accepted after the rise goes through the swap
-handshake once the core is out of reset. The RTL builds only the first row,
-because every restart is fresh.
+handshake once the core is out of reset. The RTL builds the first two rows.
+A resume always loads ACTIVE, so the third row is not built.
 
 =============================== ============ ===================================
 Restart                         Bank select  Pending swap
@@ -210,15 +210,22 @@ the other bank (SETTLING)                    frame SWAP_FRAME and not
                                              acknowledged again
 =============================== ============ ===================================
 
+A resume with a swap pending loads ACTIVE into the live set and the other
+bank into the shadow set before the sequencer restarts, which delays the
+restart by 8 core cycles. The swap is then taken where the sequencer starts
+the last line of the resumed frame, or with the restart when the checkpoint
+lies in that line, and it is acknowledged with the frame start that
+follows.
+
 Table writes go on during a card clock stop, because the write ports sit in
 clk_eth_tx. The host can load the other bank while the card is reseated, and
 the stream resumes on the bank that its checkpoint holds.
 
-Because the RTL restarts every stream fresh, a report still in the crossing
-when the core reset is asserted is lost with the crossing's reset. A lost
-swap report leaves the swap pending, and the core takes it again at frame 0
-of the next stream. A lost stream start is missing from STREAMS. Reading the
-frozen reports before the core reset, as above, comes with resume.
+The RTL does not read the frozen reports before the core reset, so a report
+still in the crossing when the core reset is asserted is lost with the
+crossing's reset. A lost swap report leaves the swap pending, and the core
+takes it again after the restart as given in the table. A lost stream start
+is missing from STREAMS.
 
 A stop that link control commands ends the stream, and the next stream is
 fresh. Link control first takes every report left in the core crossing and
