@@ -108,8 +108,9 @@ module tb_gearbox;
   // Core side stimulus
   // ==========================================================================
   // mode 0 sends invalid words, 1 the alignment word, 2 random data with
-  // random tags, 3 random data with a tag on every lane. Every word the FIFO takes goes into the expected list, as
-  // it should appear on the pairs.
+  // random tags, 3 random data with a tag on every lane. Every word the
+  // FIFO takes goes into the expected list, as it should appear on the
+  // pairs.
   localparam integer LIMIT = 8192;
 
   integer          mode;
@@ -370,12 +371,10 @@ module tb_gearbox;
     begin
       wrong = 0;
       for (int lane = 0; lane < 4; lane++) begin
-        integer want_confirm;
-        want_confirm = read_confirms[lane];
-        if (confirm_copy[lane] !== 32'(want_confirm) || applied_copy[lane] !== 32'(read_applied[lane])) begin
+        if (confirm_copy[lane] !== 32'(read_confirms[lane]) || applied_copy[lane] !== 32'(read_applied[lane])) begin
           wrong = wrong + 1;
           $display("FAIL %0s lane %0d: copies CONFIRM %0d APPLIED %0d, read %0d and %0d", name, lane,
-                   confirm_copy[lane], applied_copy[lane], want_confirm, read_applied[lane]);
+                   confirm_copy[lane], applied_copy[lane], read_confirms[lane], read_applied[lane]);
         end
       end
       errors = errors + wrong;
