@@ -19,9 +19,11 @@ written only while LINK_CMD is IDLE and the link is down. The link domains
 take them without synchronization, so a write at any other time gives an
 undefined stream until the next link start. LINK_CFG.AUTO and LINK_CMD are
 the exception. They cross to the core clock together in one handshake, so
-AUTO may be cleared while the link runs. After a core reset with AUTO clear,
-the link shows ALIGN until LINK_CMD is written with a new value, so the card
-always realigns before training.
+AUTO may be cleared while the link runs. A change of either that takes a
+running stream out of STREAM stops the link as LINK_CMD HOLD does (section
+*Stream Assembly* of the specification). After a core reset with AUTO
+clear, the link shows ALIGN until LINK_CMD is written with a new value, so
+the card always realigns before training.
 
 The registers are listed in the following table. Unused bits read as zero
 and are ignored on write.

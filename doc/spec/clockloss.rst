@@ -88,7 +88,9 @@ gives it CAUSE 0. So does LINK_CMD 7 (HOLD) with AUTO clear, which the
 control firmware writes to stop a running link before it trains it again
 and when the sink is unplugged. LOSS_SEEN stays clear, the PLL keeps
 running, and the link restarts at the alignment once LINK_CMD holds any
-other value, resuming as after a loss.
+other value, resuming as after a loss. A pause of a running stream (section
+*Stream Assembly*) stops the link in the same way, and the link restarts
+at the alignment once the core has been reset.
 
 The PLL output after the loss of its reference is assumed to slow down, not
 speed up, because the phase detector sees only feedback edges *(assumed)*.

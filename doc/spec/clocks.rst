@@ -159,6 +159,8 @@ clk_ctrl    clk_core    link command, training arm, bank   handshake_sync, pulse
                         swap request, schedule hold
 clk_core    clk_ctrl    link state, frame count, swap      handshake_sync snapshots       a snapshot is at most 1 us old
                         acknowledgement with frame number
+clk_core    clk_ctrl    pause of a running stream, one     sync_bits, 2 stages            set until the core reset, which clears it
+                        flag                                                              asynchronously
 clk_core    clk_ctrl    training entry done, with its      handshake_sync                 one entry done per arming
                         status
 clk_ctrl    clk_sram    schedule registers, run and switch handshake_sync                 taken by the prefetch at an iteration end or at its

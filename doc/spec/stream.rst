@@ -161,3 +161,11 @@ FEC block counter and every lane position at zero, and with every scrambler
 loaded with its seed. The running disparity is not reset there, because it
 runs on from the training patterns. The frame count advances at each slot 0
 of line 0 after the first.
+
+A stream starts only when rst_core_n is released, afresh or from a
+checkpoint (section *Card Clock Loss*). A LINK_CMD or AUTO change that takes
+a running stream out of STREAM is a pause. The link sequencer then holds
+IDLE until the core is reset, and link control stops the link as for
+LINK_CMD HOLD, whichever master wrote the register. The stop is logged with
+a GAP record and the next stream resumes from a checkpoint, so the stream
+and the lane positions always start together.

@@ -255,8 +255,11 @@ module dp_top #(
   logic [2:0]          link_command;
 
   // LINK_CMD 7 under the firmware stops the link as a loss does, without
-  // LOSS_SEEN, until another command is written
-  assign link_hold = !auto_mode && link_command == 3'd7;
+  // LOSS_SEEN, until another command is written. So does any command that
+  // takes a running stream out of STREAM, until the core has been reset.
+  logic link_pause;
+
+  assign link_hold = (!auto_mode && link_command == 3'd7) || link_pause;
   logic [31:0]         align_length;
   logic [31:0]         tps1_length;
   logic [31:0]         tps2_length;
@@ -402,7 +405,8 @@ module dp_top #(
     .align_length (align_length),
     .tps1_length  (tps1_length),
     .tps2_length  (tps2_length),
-    .state        (state)
+    .state        (state),
+    .pause        (link_pause)
   );
 
   logic [19:0]                    sram_addr;

@@ -15,7 +15,8 @@ module link_sequencer (
   input  logic [31:0]         align_length,
   input  logic [31:0]         tps1_length,
   input  logic [31:0]         tps2_length,
-  output dp_pkg::link_state_t state
+  output dp_pkg::link_state_t state,
+  output logic                pause
 );
 
   import dp_pkg::*;
@@ -70,6 +71,31 @@ module link_sequencer (
   end
 
   // ==========================================================================
+  // Pause of a running stream
+  // ==========================================================================
+  // A stream that left STREAM would come back at frame 0 while the lane
+  // positions and the checkpoints ran on, so after the first exit the link
+  // stays in IDLE until the core reset, and link control stops the link as
+  // for HOLD. The flag is a register, so its crossing never glitches.
+  logic streamed;
+  logic paused;
+  logic pause_core;
+
+  assign paused = streamed && state != LINK_STREAM;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      streamed   <= 1'b0;
+      pause_core <= 1'b0;
+    end else begin
+      if (state == LINK_STREAM) streamed <= 1'b1;
+      pause_core <= paused;
+    end
+  end
+
+  sync_bits u_pause_sync (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(pause_core), .q(pause));
+
+  // ==========================================================================
   // Automatic sequence
   // ==========================================================================
   // Each state lasts exactly its length in core cycles. A TPS length of 0
@@ -81,6 +107,9 @@ module link_sequencer (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      state     <= LINK_IDLE;
+      remaining <= '0;
+    end else if (paused) begin
       state     <= LINK_IDLE;
       remaining <= '0;
     end else if (!command_valid) begin

@@ -31,6 +31,7 @@ module tb_link_sequencer;
   reg  [31:0]  tps1_length;
   reg  [31:0]  tps2_length;
   link_state_t state;
+  logic        pause;
 
   link_sequencer u_dut (
     .clk_ctrl     (clk_ctrl),
@@ -42,7 +43,8 @@ module tb_link_sequencer;
     .align_length (align_length),
     .tps1_length  (tps1_length),
     .tps2_length  (tps2_length),
-    .state        (state)
+    .state        (state),
+    .pause        (pause)
   );
 
   // ==========================================================================
@@ -185,7 +187,56 @@ module tb_link_sequencer;
       errors = errors + 1;
       $display("FAIL state %0d after AUTO was cleared with LINK_CMD STREAM", state);
     end
+    if (pause !== 1'b0) begin
+      errors = errors + 1;
+      $display("FAIL pause raised when AUTO was cleared with LINK_CMD STREAM");
+    end
     if (errors == 0) $display("ok   commanded states");
+
+    // A running stream that leaves STREAM raises pause and never streams
+    // again until the core reset, under LINK_CMD and under AUTO
+    command = 3'd1;
+    repeat (20) @(posedge clk_core);
+    repeat (4) @(posedge clk_ctrl);
+    if (state !== LINK_IDLE || pause !== 1'b1) begin
+      errors = errors + 1;
+      $display("FAIL LINK_CMD ALIGN in STREAM gives state %0d, pause %0d", state, pause);
+    end
+    command = 3'd6;
+    repeat (20) @(posedge clk_core);
+    if (state === LINK_STREAM || pause !== 1'b1) begin
+      errors = errors + 1;
+      $display("FAIL LINK_CMD STREAM after a pause gives state %0d, pause %0d", state, pause);
+    end
+    command = 3'd1;
+    restart_core;
+    repeat (4) @(posedge clk_ctrl);
+    if (pause !== 1'b0) begin
+      errors = errors + 1;
+      $display("FAIL pause still raised after the core reset");
+    end
+    command = 3'd2;
+    repeat (20) @(posedge clk_core);
+    command = 3'd3;
+    repeat (20) @(posedge clk_core);
+    command = 3'd1;
+    repeat (20) @(posedge clk_core);
+    repeat (4) @(posedge clk_ctrl);
+    if (state !== LINK_ALIGN || pause !== 1'b0) begin
+      errors = errors + 1;
+      $display("FAIL training states before STREAM give state %0d, pause %0d", state, pause);
+    end
+    auto_mode = 1'b1;
+    restart_core;
+    repeat (700) @(posedge clk_core);
+    auto_mode = 1'b0;
+    repeat (20) @(posedge clk_core);
+    repeat (4) @(posedge clk_ctrl);
+    if (state !== LINK_IDLE || pause !== 1'b1) begin
+      errors = errors + 1;
+      $display("FAIL AUTO cleared in STREAM with LINK_CMD ALIGN gives state %0d, pause %0d", state, pause);
+    end
+    if (errors == 0) $display("ok   pause of a running stream");
 
     if (errors != 0) $fatal(1, "FAIL tb_link_sequencer: %0d errors", errors);
     $display("PASS tb_link_sequencer");

@@ -118,7 +118,6 @@ unit (`runs/ooc-*.md`).
 | Commanded rate change with schedule drain not built | the firmware matches the card rate at boot only, and a failed training is reported in LINK_RESULT with no fallback to a lower rate |
 | Training checks not complete | TPS3 and TPS4 streams are not compared with a model, the GAP record of a hold is not checked, and no sink case places a fault after a resume |
 | LINK_CMD HOLD, the MDIO master and the 128b/132b resume specification not put through a design review | the checkpoint ring, the transfer-unit table and the pattern unit were reviewed (rows RING, TU and P of `doc/design_review.rst`); these three were not |
-| A host-written LINK_CMD pause misplaces the checkpoints | only LINK_CMD HOLD stops the link so that it can resume |
 | Pixel formats not in the stream | the pattern unit is not connected to the sequencer, so the stream still carries 8-bit RGB from the palette; no top-level case or full-length case runs another format |
 | Pattern unit above its estimate | 16,287 LUT4 and 58 MULT18X18D against 5,000 LUTs and 12 multipliers (review row P1) |
 | Pixel packing details assumed | YCbCr 4:4:4 and 4:2:2 component order and steering, zero fill at the line end, MSA bytes 33 and 34, the compliance pattern layouts |
