@@ -294,10 +294,11 @@ Every training begins with the steps of the following table.
 ==== ===============================================================================
 Step Action
 ==== ===============================================================================
-0    When the firmware already has control and STATUS.LINK_UP is set, LINK_CMD is
-     set to HOLD (7) and the firmware waits up to 1 ms for LINK_UP to fall. The
-     link then stops as after a loss, and the stream after the training resumes
-     from a checkpoint instead of going on from a pause.
+0    When STATUS.LINK_UP is set and the firmware already has control or AUTO is
+     set, LINK_CMD is set to HOLD (7), LINK_CFG is written with AUTO clear and
+     RATE and FEC unchanged when AUTO is set, and the firmware waits up to 1 ms
+     for LINK_UP to fall. The link then stops as after a loss, and the stream
+     after the training resumes from a checkpoint.
 1    LINK_CMD is set to ALIGN. When AUTO is set, LINK_CFG is then written with AUTO
      clear and RATE and FEC unchanged, so the sequencer goes straight to ALIGN.
 2    The firmware waits up to 100 ms for STATUS.LINK_UP, writes CARD_CTRL.REALIGN
@@ -417,10 +418,11 @@ card clock loss with no sink present it sets HOLD again at once when an
 UNPLUG left the link held. Otherwise it sets ALIGN, waits for word lock as
 in step 2, and sets TPS1 for 100 us, TPS2 for 100 us and STREAM.
 
-LINK_CFG is static in the register map, but step 1 clears AUTO while the
-link runs. Only AUTO changes, and the sequencer takes it without
-synchronization, so the core cycle in which it changes may hold any link
-state before ALIGN follows. The card realigns in ALIGN in either case.
+LINK_CFG is static in the register map, but step 0 clears AUTO while the
+link runs. Only AUTO changes, and it reaches the core together with
+LINK_CMD, which already holds HOLD, so the core goes from the automatic
+sequence straight to the stop. Step 1 clears AUTO only when the link was
+down in step 0.
 
 Card clock loss
 ---------------

@@ -79,6 +79,7 @@ module tb_cpu_unit;
   logic [31:0]      tps1_length;
   logic [31:0]      tps2_length;
   link_state_t      state;
+  logic             pause;
   logic [3:0][1:0]  train_lane;
   logic [3:0][2:0]  train_pattern;
   logic [3:0][19:0] train_offset;
@@ -149,7 +150,8 @@ module tb_cpu_unit;
     .align_length (align_length),
     .tps1_length  (tps1_length),
     .tps2_length  (tps2_length),
-    .state        (state)
+    .state        (state),
+    .pause        (pause)
   );
 
   // ==========================================================================
@@ -199,6 +201,10 @@ module tb_cpu_unit;
     errors++;
     $display("%t FAIL %s", $realtime, text);
   endfunction
+
+  // The firmware stops a running stream with HOLD, so no command it writes
+  // may take the stream out of STREAM while the core runs
+  always @(posedge pause) fail("a command took the running stream out of STREAM");
 
   always @(state) begin
     if (state != last_state) begin
@@ -425,7 +431,7 @@ module tb_cpu_unit;
     defer_two = 1'b1;
     hpd       = 1'b1;
     wait_training("plug");
-    expect_states("plug", training);
+    expect_states("plug", restart);
     expect_writes("plug", writes);
     expect_armed("plug");
     if (auto_mode) fail("plug: AUTO still set");
@@ -501,7 +507,7 @@ module tb_cpu_unit;
     link_bring_up();
     wait_training("control reset");
     expect_states("control reset", '{LINK_ALIGN, LINK_TPS1, LINK_TPS2, LINK_STREAM,
-                                     LINK_ALIGN, LINK_TPS1, LINK_TPS2, LINK_STREAM});
+                                     LINK_IDLE, LINK_ALIGN, LINK_TPS1, LINK_TPS2, LINK_STREAM});
     expect_writes("control reset", writes);
     expect_armed("control reset");
 
