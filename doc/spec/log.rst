@@ -159,7 +159,8 @@ Bits    Field       Meaning
 ======= =========== ============================================================
 
 ITERATION and INDEX are zero when the checkpoint holds no key, which is the
-case for an empty schedule.
+case for an empty schedule and for a checkpoint taken before any event
+reached a lane since the schedule path started.
 
 The OVERFLOW and TIME records are given in the following table.
 

@@ -161,7 +161,7 @@ module checkpoint_ring
   logic             live_sample;
   fetch_key_t [1:0] head_pair;
   fetch_key_t [1:0] last_pair;
-  logic             live_pair;
+  logic             key_pair;
   fetch_key_t       oldest;
   fetch_key_t       newest;
 
@@ -175,15 +175,19 @@ module checkpoint_ring
       head_pair[pair] <= older(head_sample[2 * pair], head_sample[2 * pair + 1]);
       last_pair[pair] <= newer(last_sample[2 * pair], last_sample[2 * pair + 1]);
     end
-    live_pair <= live_sample;
+    key_pair <= live_sample && (|{head_sample[0].valid, head_sample[1].valid, head_sample[2].valid,
+                                  head_sample[3].valid, last_sample[0].valid, last_sample[1].valid,
+                                  last_sample[2].valid, last_sample[3].valid});
   end
 
+  // An empty queue's head holds whatever its RAM last read, so with no head
+  // and no last key the checkpoint holds no key and its fields are zero.
   always_comb begin
     oldest = older(head_pair[0], head_pair[1]);
     newest = newer(last_pair[0], last_pair[1]);
     if (!oldest.valid && newest.valid)
       oldest = '{valid: 1'b1, iteration: newest.iteration, index: newest.index + 19'd1};
-    oldest.valid = live_pair;
+    if (!key_pair) oldest = '0;
   end
 
   // ==========================================================================
