@@ -159,8 +159,9 @@ Bits    Field       Meaning
 ======= =========== ============================================================
 
 ITERATION and INDEX are zero when the checkpoint holds no key, which is the
-case for an empty schedule and for a checkpoint taken before any event
-reached a lane since the schedule path started.
+case for an empty schedule, for a checkpoint taken before any event
+reached a lane since the schedule path started, and when RUN has been
+cleared since the stop that chose the checkpoint.
 
 The OVERFLOW and TIME records are given in the following table.
 

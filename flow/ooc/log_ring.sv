@@ -33,6 +33,7 @@ module log_ring (
   // Link control and training entries, clk_ctrl
   input  logic                            clk_ctrl,
   input  logic                            rst_ctrl_n,
+  input  logic                            schedule_run,
   input  logic                            link_stop,
   input  logic [1:0]                      stop_cause,
   input  logic [1:0]                      rate,
@@ -133,6 +134,7 @@ module log_ring (
     .uhbr                 (uhbr),
     .clk_ctrl             (clk_ctrl),
     .rst_ctrl_n           (rst_ctrl_n),
+    .schedule_run         (schedule_run),
     .link_stop            (link_stop),
     .log_drained          (log_drained),
     .unconfirmed_valid    (unconfirmed_valid),

@@ -26,6 +26,7 @@ module checkpoint_ring
   // Ring and resume point, clk_ctrl
   input  logic                  clk_ctrl,
   input  logic                  rst_ctrl_n,
+  input  logic                  schedule_run,
   input  logic                  link_stop,
   input  logic                  log_drained,
   input  logic                  unconfirmed_valid,
@@ -277,13 +278,17 @@ module checkpoint_ring
   // The builder takes the entries of a lane in fetch order, so the last key
   // is the highest and needs no compare. A position would not do, because
   // an event listed after another can lie below it and retire LATE.
+  //
+  // RUN cleared flushes the schedule, and RUN set again starts the list
+  // afresh with keys from 0/0, so the marks of the old list are dropped
+  // for as long as RUN is clear.
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
       mark_key <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++)
-        if (core_start && !restart_resume) mark_key[lane].valid <= 1'b0;
-        else if (logged_valid[lane])       mark_key[lane] <= logged_key[lane];
+        if ((core_start && !restart_resume) || !schedule_run) mark_key[lane].valid <= 1'b0;
+        else if (logged_valid[lane])                           mark_key[lane] <= logged_key[lane];
     end
   end
 
@@ -361,6 +366,13 @@ module checkpoint_ring
           end
         end
       endcase
+
+      // Key of a flushed schedule
+      // The list restarts at 0/0 after RUN has been cleared, so the key of
+      // the chosen checkpoint is void from then on. The prefetch and the
+      // lanes read the restart key only in the first cycles after the path
+      // reset, which RUN set again releases well after this change.
+      if (!schedule_run) chosen.key.valid <= 1'b0;
     end
   end
 

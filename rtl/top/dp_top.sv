@@ -825,6 +825,7 @@ module dp_top #(
     .uhbr                 (uhbr),
     .clk_ctrl             (clk_ctrl),
     .rst_ctrl_n           (rst_ctrl_n),
+    .schedule_run         (sched_run),
     .link_stop            (link_stop),
     .log_drained          (log_drained),
     .unconfirmed_valid    (unconfirmed_valid),
