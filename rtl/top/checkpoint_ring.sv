@@ -280,8 +280,7 @@ module checkpoint_ring
   // an event listed after another can lie below it and retire LATE.
   //
   // RUN cleared flushes the schedule, and RUN set again starts the list
-  // afresh with keys from 0/0, so the marks of the old list are dropped
-  // for as long as RUN is clear.
+  // afresh with keys from 0/0, so the marks are void while RUN is clear.
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
       mark_key <= '0;
