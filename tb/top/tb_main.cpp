@@ -39,6 +39,8 @@ constexpr double kOscHz = 25e6;
 constexpr double kBoardResetPs = 2e6;
 constexpr double kStoppedPollPs = 1000.0;
 
+constexpr unsigned kLinkAlign = 1;          // link_state_t
+constexpr unsigned kLinkStream = 6;
 constexpr uint32_t kRegId = 0x000;
 constexpr uint32_t kRegStatus = 0x001;
 constexpr uint32_t kRegLinkCfg = 0x002;
@@ -66,6 +68,7 @@ constexpr unsigned kBringUpCycles = 25000;   // ctrl cycles, 500 us
 constexpr uint64_t kQuietWords = 64;
 constexpr uint64_t kStallLimit = 30000;      // ctrl cycles, 600 us
 constexpr unsigned kForceStall = 4;
+constexpr unsigned kStopLeadWords = 64;      // stop position ahead of the card's last word
 constexpr uint64_t kSinkSettleWords = 4000;  // after a training, until the firmware has reported it
 
 // Ethernet host
@@ -243,9 +246,12 @@ struct Runner {
     uint64_t resume_points = 0;
     bool resume_found = false;
     bool run_start = false;
+    bool streamed = false;              // the link reached STREAM since the core start
+    bool fresh_first = false;           // next checkpoint is the first of a fresh stream
     uint64_t restart_checkpoint = 0;
     uint64_t stops = 0;
     uint64_t seek_cycles = 0;           // clk_sram cycles of prefetch seeks checked
+    std::array<uint64_t, 2> path_changes{};   // changes of each side of the schedule path reset
     uint64_t marker_cycles = 0;         // core cycles of the marker delay checked
     uint64_t marker_misses = 0;
     bool seek_probe = false;
@@ -253,6 +259,7 @@ struct Runner {
     // Log across card clock stops
     struct StopLog {
         uint64_t received = 0;                     // words the card had received
+        uint64_t last_position = 0;                // lane position of the last of them
         uint64_t segment = 0;                      // index of the segment after the stop
         unsigned old_rate = 1;                     // LINK_CFG.RATE before and after
         unsigned new_rate = 1;
@@ -305,6 +312,15 @@ struct Runner {
     unsigned run_half = 0;
     std::array<uint32_t, 2> half_count{};
     std::array<uint32_t, 2> half_gen{};
+
+    // Lists that the case loads into a half under a generation of their
+    // own, and the EVENT records of each, by lane in arrival order
+    struct ListLoad {
+        unsigned half = 0;
+        int list = 0;
+        std::array<std::vector<host::Record>, 4> records;
+    };
+    std::vector<ListLoad> list_loads;
 
     // Switch to a half loaded while the other runs
     bool switch_seen = false;
@@ -418,6 +434,7 @@ extern "C" int tb_card_quarter(double now, svBit *level, double *quarter, double
         r.card_restart_ps = now + r.stop_length_us * 1e6;
         Runner::StopLog stop;
         stop.received = r.check->words();
+        stop.last_position = r.check->word_position(stop.received ? stop.received - 1 : 0);
         stop.segment = r.check->segments();
         stop.old_rate = r.rate_code;
         stop.origin = r.check->origin();
@@ -769,23 +786,24 @@ uint64_t confirmed_events(unsigned half)
 
 // SCHED_WRITE of the case's list into one half, in requests of up to 121
 // events. A refused write sends its first request only.
-void queue_sched_write(unsigned half, uint8_t status, bool unconfirmed)
+void queue_sched_write(unsigned half, uint8_t status, bool unconfirmed, int list = -1)
 {
     Runner &r = *runner;
-    size_t events = r.schedule_words.size() / 2;
+    auto words = std::make_shared<std::vector<uint64_t>>(list < 0 ? r.schedule_words
+                                                                   : dpm::schedule_words(r.c.lists[list]));
+    size_t events = words->size() / 2;
     std::vector<RegOp> ops;
     for (size_t first = 0; first < events; first += host::kMaxEvents) {
         size_t count = std::min<size_t>(host::kMaxEvents, events - first);
         uint32_t event = static_cast<uint32_t>(half * kHalfEvents + first);
-        host::Request request = make_request(host::SCHED_WRITE, event, host::sched_payload(r.schedule_words, first, count));
+        host::Request request = make_request(host::SCHED_WRITE, event, host::sched_payload(*words, first, count));
         RegOp op;
-        op.send = [request, status, unconfirmed, half, event, first, count]() {
+        op.send = [request, status, unconfirmed, half, event, first, count, words]() {
             Runner &run = *runner;
             uint16_t seq = run.next_seq++;
             if (status == host::OK)
                 for (size_t i = 0; i < 2 * count; ++i)
-                    run.sram_expected.push_back({2 * event + static_cast<uint32_t>(i),
-                                                 run.schedule_words[2 * first + i], seq});
+                    run.sram_expected.push_back({2 * event + static_cast<uint32_t>(i), (*words)[2 * first + i], seq});
             host::Expect e = expect_status(status);
             e.expect = static_cast<uint16_t>(seq + 1);
             double sent_us = now_us();
@@ -1251,6 +1269,16 @@ void event_record(const host::Record &record, double received_us)
     unsigned lane = record.bits(121, 120);
     uint64_t index = record.bits(90, 72);
     uint64_t position = record.wide(62, 15);
+    for (Runner::ListLoad &load : r.list_loads)
+        if (record.bits(71, 71) == load.half && record.bits(70, 63) == r.c.lists[load.list].gen) {
+            check_record_time(record, received_us);
+            load.records[lane].push_back(record);
+            if (r.verbose)
+                std::printf("list record lane %u index %llu position %llu status %u at %.1f us\n", lane,
+                            static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
+                            record.bits(124, 122), received_us);
+            return;
+        }
     bool current = false;
     const dpm::EventRecord *match = model_record(lane, index, position, &current);
     r.event_bits[{lane, index, position}] = record;
@@ -1742,7 +1770,7 @@ void configure()
         const char *name;
     };
     std::vector<Write> writes = {
-        {kRegLinkCfg, (c.uhbr ? 2u : c.rbr ? 0u : 1u) | (config.fec ? 4u : 0u) | (c.sink ? 0u : 8u), 0xF, "LINK_CFG"},
+        {kRegLinkCfg, (c.uhbr ? 2u : c.rbr ? 0u : 1u) | (config.fec ? 4u : 0u) | (c.sink && c.sink_settings.plug_us == 0 ? 0u : 8u), 0xF, "LINK_CFG"},
         {kRegAlignLen, config.align_len, 0xFFFF, "ALIGN_LEN"},
         {kRegTps1Len, config.tps1_len, 0xFFFF, "TPS1_LEN"},
         {kRegTps2Len, config.tps2_len, 0xFFFF, "TPS2_LEN"},
@@ -1912,11 +1940,111 @@ void check_stop_counts()
     }
 }
 
+// ============================================================================
+// Lists loaded by the case
+// ============================================================================
+// Every play of such a list, from the first event of its first iteration,
+// must be logged once, APPLIED, NO_SYMBOL or LATE, at position
+// B + k PERIOD + POS with one activation position B for every lane, and
+// the records of a lane must follow its plays without a gap. Every play up
+// to the last word compared before the counter reads must be logged.
+size_t judge_lists(uint64_t last_word, bool report)
+{
+    Runner &r = *runner;
+    size_t missing = 0;
+    const dpm::LinkConfig &config = r.c.config;
+    uint64_t stream = 4ull * (config.align_len + config.tps1_len + config.tps2_len);
+    uint64_t reached = r.check->origin() + 4 * (last_word + config.align_len) - std::min<uint64_t>(stream, 4 * (last_word + config.align_len));
+    for (const Runner::ListLoad &load : r.list_loads) {
+        const dpm::Schedule &list = r.c.lists[load.list];
+        std::string name = "list of generation " + std::to_string(list.gen) + " in half " + std::to_string(load.half);
+
+        // Activation position from the earliest record of any lane
+        bool any = false;
+        uint64_t base = 0;
+        for (unsigned lane = 0; lane < 4; ++lane)
+            for (const host::Record &record : load.records[lane]) {
+                uint64_t index = record.bits(90, 72);
+                uint64_t position = record.wide(62, 15);
+                if (index >= list.events.size() || position < list.events[index].pos)
+                    continue;
+                uint64_t start = position - list.events[index].pos;
+                start -= start % list.period;
+                if (!any || start < base)
+                    base = start;
+                any = true;
+            }
+        if (!any) {
+            ++missing;
+            if (report)
+                r.fail("log: no EVENT record of the " + name);
+            continue;
+        }
+
+        uint64_t logged = 0;
+        for (unsigned lane = 0; lane < 4; ++lane) {
+            std::vector<size_t> indices;
+            for (size_t i = 0; i < list.events.size(); ++i)
+                if (list.events[i].lane == lane)
+                    indices.push_back(i);
+            const std::vector<host::Record> &records = load.records[lane];
+            size_t next = 0;
+            for (uint64_t play = 0; !indices.empty(); ++play) {
+                const dpm::Event &event = list.events[indices[play % indices.size()]];
+                uint64_t index = indices[play % indices.size()];
+                uint64_t position = base + play / indices.size() * list.period + event.pos;
+                if (next >= records.size()) {
+                    if (position + config.skew[lane] + 64 < reached && !report)
+                        ++missing;
+                    if (position + config.skew[lane] + 64 < reached && report) {
+                        char text[200];
+                        std::snprintf(text, sizeof text, "log: %s: no record of lane %u index %llu at position %llu "
+                                      "(iteration %llu from %llu), which the stream has passed", name.c_str(), lane,
+                                      static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
+                                      static_cast<unsigned long long>(play / indices.size()),
+                                      static_cast<unsigned long long>(base));
+                        r.fail(text);
+                    }
+                    break;
+                }
+                const host::Record &record = records[next++];
+                unsigned status = record.bits(124, 122);
+                bool fields = record.bits(119, 117) == event.point && record.bits(116, 107) == event.mask &&
+                              record.bits(106, 91) == event.tag;
+                if (record.bits(90, 72) != index || record.wide(62, 15) != position || !fields ||
+                    (status != dpm::APPLIED && status != dpm::NO_SYMBOL && status != dpm::LATE)) {
+                    if (!report)
+                        break;
+                    char text[240];
+                    std::snprintf(text, sizeof text, "log: %s: lane %u record %s (index %u, position %llu, status %u), "
+                                  "expected the play of index %llu at position %llu (iteration %llu from %llu)",
+                                  name.c_str(), lane, record.hex().c_str(), record.bits(90, 72),
+                                  static_cast<unsigned long long>(record.wide(62, 15)), status,
+                                  static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
+                                  static_cast<unsigned long long>(play / indices.size()),
+                                  static_cast<unsigned long long>(base));
+                    r.fail(text);
+                    break;
+                }
+                ++logged;
+            }
+        }
+        if (report)
+            r.notes.push_back("log: " + name + " activated at position " + std::to_string(base) + ", " +
+                              std::to_string(logged) + " plays logged in order");
+    }
+    return missing;
+}
+
 void check_counters(uint64_t from_word, uint64_t to_word)
 {
     Runner &r = *runner;
     if (!r.check->modelled()) {
         r.notes.push_back("counters not checked, the last segment has no model");
+        return;
+    }
+    if (r.check->left()) {
+        r.notes.push_back("counters not checked, the case loaded a list that the model does not play");
         return;
     }
     uint64_t quiet = r.c.ethernet ? kHostQuietWords : kQuietWords;
@@ -2036,7 +2164,16 @@ void start_case_event(const tb::CaseEvent &event)
         queue_poll(event.addr, event.value, event.mask, now_us());
         return;
     case tb::Action::HostSched:
-        queue_sched_write(event.half, event.status, event.unconfirmed);
+        // The model plays the case's list only, so the stream is not compared
+        // once the case loads another
+        if (event.list >= 0 && event.status == host::OK) {
+            r.check->leave_model(r.check->words());
+            Runner::ListLoad load;
+            load.half = event.half;
+            load.list = event.list;
+            r.list_loads.push_back(load);
+        }
+        queue_sched_write(event.half, event.status, event.unconfirmed, event.list);
         return;
     case tb::Action::HostTable:
         queue_table_write(event.half, event.status, event.table_set);
@@ -2092,17 +2229,43 @@ extern "C" void tb_swap_taken(unsigned int frame, svBit bank)
                       std::to_string(frame));
 }
 
+// Each side of the schedule path reset changes at an edge of its own clock
+// or together with its domain's reset
+extern "C" void tb_path_reset(unsigned int side, svBit level, svBit at_edge, svBit domain_reset, double now)
+{
+    Runner &r = *runner;
+    ++r.path_changes[side & 1];
+    if (at_edge || domain_reset)
+        return;
+    const char *clock = side ? "clk_sram" : "clk_core";
+    char text[200];
+    std::snprintf(text, sizeof text, "schedule path reset, %s side: %s at %.3f ns, not caused by a %s edge and "
+                  "with %s released", clock, level ? "released" : "asserted", now * 1e-3, clock,
+                  side ? "rst_sram_n" : "rst_core_n");
+    r.fail(text);
+}
+
 // Core cycles in IDLE after a core reset release, which the 128b/132b lane
 // counts from
+static void fresh_checkpoints();
+
 extern "C" void tb_core_start(unsigned int idle_cycles)
 {
     Runner &r = *runner;
     if (r.check)
         r.check->core_started(idle_cycles);
 
-    // The ring is kept through a resume only. A resumed run gets a model
-    // restarted at the same resume point, because its lanes drop the events
-    // that they logged before the stop, and its checkpoint keys skip them.
+    r.streamed = false;
+    fresh_checkpoints();
+}
+
+// The ring is kept through a resume only. A resumed run gets a model
+// restarted at the same resume point, because its lanes drop the events
+// that they logged before the stop, and its checkpoint keys skip them.
+static void fresh_checkpoints()
+{
+    Runner &r = *runner;
+    r.fresh_first = !r.resume_found && !r.c.uhbr;
     if (!r.resume_found)
         r.ring.clear();
     r.run_start = true;
@@ -2226,6 +2389,14 @@ extern "C" void tb_checkpoint(long long position, unsigned int frame, unsigned i
     }
     r.ring.push_back(entry);
 
+    // A fresh stream starts at lane position 0
+    if (r.fresh_first && entry.position != 0) {
+        std::snprintf(text, sizeof text, "checkpoint at position %llu is the first of a fresh stream, which starts "
+                      "at lane position 0", static_cast<unsigned long long>(entry.position));
+        r.fail(text);
+    }
+    r.fresh_first = false;
+
     // The LFSR and SYNC phase of a 128b/132b checkpoint do not reach the
     // testbench, so the fields that both codings hold are compared
     dpm::Checkpoint uhbr_point;
@@ -2348,6 +2519,17 @@ extern "C" void tb_resume_point(svBit found, svBit from_event, long long positio
     if (!from_event && resume != stop)
         r.fail("resume point R " + std::to_string(resume) + " without an unconfirmed event, stop position " +
                std::to_string(stop));
+
+    // STOP_POS is the assembly's last word, which runs ahead of the card by
+    // the lane pipeline, the gearbox FIFO and the words lost at the stop
+    if (!r.stop_logs.empty() && !r.stop_logs.back().reported && r.stop_logs.back().received &&
+        (stop < r.stop_logs.back().last_position || stop > r.stop_logs.back().last_position + 4 * kStopLeadWords)) {
+        std::snprintf(text, sizeof text, "stop %zu: stop position %llu, the card's last word carried position %llu, "
+                      "so it must lie from there to %u words beyond", r.stop_logs.size(),
+                      static_cast<unsigned long long>(stop),
+                      static_cast<unsigned long long>(r.stop_logs.back().last_position), kStopLeadWords);
+        r.fail(text);
+    }
     if (r.c.uhbr) {
         std::snprintf(text, sizeof text, "resume point %llu: R %llu (%s), checkpoint %llu, stop position %llu",
                       static_cast<unsigned long long>(r.resume_points), static_cast<unsigned long long>(resume),
@@ -2768,7 +2950,8 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
         // Every record confirmed before the counter reads must reach the host
         if (r.drain_start_us == 0)
             r.drain_start_us = now_us();
-        if (!r.active && r.queue.empty() && missing_records(r.final_word).size() <= r.lost) {
+        if (!r.active && r.queue.empty() && missing_records(r.final_word).size() <= r.lost &&
+            judge_lists(r.final_word, false) == 0) {
             queue_op(request_op(make_request(host::LOG_STOP), expect_status(host::OK), [](const host::Response &) {
                 runner->stage = Stage::Done;
             }));
@@ -2816,10 +2999,22 @@ extern "C" void tb_sink_pins(double now, svBit *aux, svBit *hpd, double *hold)
     *hold = wait;
 }
 
+// A LINK_CMD pause returns a running link to ALIGN without a core reset.
+// The stream after it starts afresh, so the link is compared with a fresh
+// model and the checkpoints start again at position 0.
 extern "C" void tb_link_state(unsigned int cycle, unsigned int state)
 {
-    if (runner->check)
-        runner->check->state_change(cycle, state);
+    Runner &r = *runner;
+    bool pause = state == kLinkAlign && r.streamed;
+    r.streamed = state == kLinkStream || (r.streamed && !pause);
+    if (pause && r.c.sink_settings.plug_us > 0 && r.check && r.check->expected() == tb::After::Continue) {
+        r.check->expect(tb::After::Restart);
+        r.resume_found = false;
+        fresh_checkpoints();
+        r.notes.push_back("LINK_CMD pause of the running stream at core cycle " + std::to_string(cycle));
+    }
+    if (r.check)
+        r.check->state_change(cycle, state);
 }
 
 // ============================================================================
@@ -3130,6 +3325,7 @@ int main(int argc, char **argv)
                 r.fail("log: no GAP record of the control reset");
             check_stop_logs();
             check_stop_counts();
+            judge_lists(r.final_word, true);
 
             // Every training record of every run, once
             std::vector<dpm::EventRecord> training = r.stop_training;
@@ -3240,6 +3436,11 @@ int main(int argc, char **argv)
         r.fail("no core cycle was seen, so the resume marker delay was not checked");
     if (r.seek_cycles)
         r.notes.push_back("restart key held over " + std::to_string(r.seek_cycles) + " clk_sram cycles of prefetch seeks");
+    if (r.seek_probe && !r.c.schedule.events.empty() && (r.path_changes[0] == 0 || r.path_changes[1] == 0))
+        r.fail("no change of the schedule path reset was seen on both sides, so its timing was not checked");
+    if (r.path_changes[0] || r.path_changes[1])
+        r.notes.push_back("schedule path reset changed " + std::to_string(r.path_changes[0]) + " times in clk_core and " +
+                          std::to_string(r.path_changes[1]) + " times in clk_sram, each checked");
     if (r.stops && r.resume_points < r.stops)
         r.fail(std::to_string(r.stops) + " clock stops, " + std::to_string(r.resume_points) + " resume points");
     if (r.c.disparity_change && r.resume_points == 0)
@@ -3248,6 +3449,10 @@ int main(int argc, char **argv)
         r.fail(std::to_string(r.deferred.size()) + " register accesses waited for a stopped link that never came");
     if (r.checkpoints_compared)
         r.notes.push_back(std::to_string(r.checkpoints_compared) + " checkpoints compared with the model");
+    if (r.check->left())
+        r.notes.push_back(std::to_string(r.check->left_words()) + " words from word " +
+                          std::to_string(r.check->left_from()) + " not compared, the case loaded a list "
+                          "that the model does not play");
     for (const std::string &text : r.notes)
         std::printf("note: %s\n", text.c_str());
     if (r.c.ethernet)
