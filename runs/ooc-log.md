@@ -115,6 +115,8 @@ The clk_ctrl figures after routing are given in the following table (MHz, target
 | Ring in flops, position marks         | 55.37  | 54.35  | 54.92  | 54.51  | 4,419 | 687   | 4,880 | 239     | 5   |
 | Head tree, key marks, registered keys | 76.02  | 68.36  | 69.52  | 70.59  | 4,245 | 567   | 5,330 | 271     | 5   |
 | Ring in LUT RAM, RESUME at the read   | 77.95  | 71.42  | 76.72  | 68.24  | 3,116 | 567   | 3,928 | 318     | 6   |
+| Same design at commit ecf3ad4         | 76.93  | 71.33  | 76.21  | 74.54  | 3,145 | 567   | 3,928 | 318     | 6   |
+| Empty key zeroed, marks void w/o RUN  | 67.13  | 77.71  | 75.02  | 71.17  | 3,165 | 567   | 3,928 | 318     | 6   |
 
 The last run also carries the RESUME record at the gearbox read. Its resume bit makes the confirmation entry 37 bits wide, so the confirmation FIFO takes two DP16KD instead of one. The worst clk_ctrl path of the last run runs from the builder's pairing state through the confirmation FIFO's read peer into the clock enable of an issue FIFO's head register, 2.96 ns of logic and 11.70 ns of routing on seed 4.
 
@@ -123,5 +125,7 @@ clk-to-q  0.46   0.46 u_log.u_builder.pop_records_LUT4_Z_1_C_TRELLIS_FF_Q_CE_LUT
 setup     0.00  14.65 u_log.g_issue[1].u_issue.rd_data_TRELLIS_FF_Q_44.CE
 Info: Max frequency for clock   'clk_ctrl': 68.24 MHz (PASS at 67.00 MHz)
 ```
+
+The last row zeroes the checkpoint key when no lane holds a head or a last key, and voids the marks and the restart key while RUN is clear. It adds 20 LUT4 and no flop. Seed 1 dropped to 67.13 MHz, on the same kind of path as before, from the builder's pairing through an issue FIFO's read enable into its head register (2.75 ns of logic, 12.15 ns of routing), which the change does not touch. clk_core stayed at 100.8 to 106.2 MHz against 101.9 to 104.9 MHz before.
 
 The pair was not placed in the full design, so the effect on run 12's path is expected, not measured. The clk_core side of the ring (the key compare tree of the head samples) was not changed and stays near 100 MHz out of context.
