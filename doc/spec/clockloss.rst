@@ -171,19 +171,19 @@ restarts is pushed again when that stream starts.
 
 Events are identified in fetch order by a fetch key, which is the loop
 iteration and the index. The iteration counts the loop ends since the
-stream start over every activation of either half, so a switch, whose new
-half starts again at index 0, moves a lane's keys on to the next iteration
-and never back. RUN cleared flushes the schedule, and RUN set again starts
-the list at fetch key 0/0 in iteration 0 (section *Fault Schedule*), so its
-events whose positions have gone by are retired LATE. Each lane keeps a
-mark, the key of the last event it issued or retired. After a stop the
-marks are loaded from clk_ctrl, where they are the keys of the last event
-that each lane logged. A retired entry behind an unconfirmed one is not
-logged at the stop and moves no mark, so it is replayed and retired again.
-The marks are void while RUN is clear,
-and the key of the restart checkpoint is void from then until the next
-stop, so no event of a list that RUN starts again is dropped, and its
-prefetch starts at 0/0 even in a resumed run.
+stream start, or since RUN was last set after a clear, over every
+activation of either half, so a switch, whose new half starts again at
+index 0, moves a lane's keys on to the next iteration and never back. RUN
+set again after a clear starts the list at fetch key 0/0 (section *Fault
+Schedule*), so its events whose positions have gone by are retired LATE.
+Each lane keeps a mark, the key of the last event it issued or retired.
+After a stop the marks are loaded from clk_ctrl, where they are the keys of
+the last event that each lane logged. A retired entry behind an unconfirmed
+one is not logged at the stop and moves no mark, so it is replayed and
+retired again. The marks are void while RUN is clear, and the key of the
+restart checkpoint is void from then until the next stop, so no event of a
+list that RUN starts again is dropped, and its prefetch starts at 0/0 even
+in a resumed run.
 
 A scheduler recovers the iteration of its head from the index, since an
 index not above that of the event before it starts the next iteration. At a

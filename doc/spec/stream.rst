@@ -167,5 +167,5 @@ checkpoint (section *Card Clock Loss*). A LINK_CMD or AUTO change that takes
 a running stream out of STREAM is a pause. The link sequencer then holds
 IDLE until the core is reset, and link control stops the link as for
 LINK_CMD HOLD, whichever master wrote the register. The stop is logged with
-a GAP record and the next stream resumes from a checkpoint, so the stream
-and the lane positions always start together.
+a GAP record and the next stream resumes as after a loss, so the stream and
+the lane positions always start together.
