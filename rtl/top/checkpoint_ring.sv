@@ -26,6 +26,7 @@ module checkpoint_ring
   // Ring and resume point, clk_ctrl
   input  logic                  clk_ctrl,
   input  logic                  rst_ctrl_n,
+  input  logic                  schedule_run,
   input  logic                  link_stop,
   input  logic                  log_drained,
   input  logic                  unconfirmed_valid,
@@ -161,7 +162,7 @@ module checkpoint_ring
   logic             live_sample;
   fetch_key_t [1:0] head_pair;
   fetch_key_t [1:0] last_pair;
-  logic             live_pair;
+  logic             key_pair;
   fetch_key_t       oldest;
   fetch_key_t       newest;
 
@@ -175,15 +176,19 @@ module checkpoint_ring
       head_pair[pair] <= older(head_sample[2 * pair], head_sample[2 * pair + 1]);
       last_pair[pair] <= newer(last_sample[2 * pair], last_sample[2 * pair + 1]);
     end
-    live_pair <= live_sample;
+    key_pair <= live_sample && (|{head_sample[0].valid, head_sample[1].valid, head_sample[2].valid,
+                                  head_sample[3].valid, last_sample[0].valid, last_sample[1].valid,
+                                  last_sample[2].valid, last_sample[3].valid});
   end
 
+  // An empty queue's head holds whatever its RAM last read, so with no head
+  // and no last key the checkpoint holds no key and its fields are zero.
   always_comb begin
     oldest = older(head_pair[0], head_pair[1]);
     newest = newer(last_pair[0], last_pair[1]);
     if (!oldest.valid && newest.valid)
       oldest = '{valid: 1'b1, iteration: newest.iteration, index: newest.index + 19'd1};
-    oldest.valid = live_pair;
+    if (!key_pair) oldest = '0;
   end
 
   // ==========================================================================
@@ -273,13 +278,16 @@ module checkpoint_ring
   // The builder takes the entries of a lane in fetch order, so the last key
   // is the highest and needs no compare. A position would not do, because
   // an event listed after another can lie below it and retire LATE.
+  //
+  // RUN cleared flushes the schedule, and RUN set again starts the list
+  // afresh with keys from 0/0, so the marks are void while RUN is clear.
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
       mark_key <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++)
-        if (core_start && !restart_resume) mark_key[lane].valid <= 1'b0;
-        else if (logged_valid[lane])       mark_key[lane] <= logged_key[lane];
+        if ((core_start && !restart_resume) || !schedule_run) mark_key[lane].valid <= 1'b0;
+        else if (logged_valid[lane])                           mark_key[lane] <= logged_key[lane];
     end
   end
 
@@ -357,6 +365,13 @@ module checkpoint_ring
           end
         end
       endcase
+
+      // Key of a flushed schedule
+      // The list restarts at 0/0 after RUN has been cleared, so the key of
+      // the chosen checkpoint is void from then on. The prefetch and the
+      // lanes read the restart key only in the first cycles after the path
+      // reset, which RUN set again releases well after this change.
+      if (!schedule_run) chosen.key.valid <= 1'b0;
     end
   end
 
