@@ -89,7 +89,7 @@ $(CPU_BUILD)/tb_cpu_core/sim.vvp: $(TB_CPU_CORE)
 	iverilog -g2012 -s tb_cpu_core -o $@ $^ > $(@D)/iverilog.log 2>&1 \
 	  || { cat $(@D)/iverilog.log; exit 1; }
 
-TB_CPU_UNIT := rtl/dp_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+TB_CPU_UNIT := rtl/dp_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/joint_reset.sv \
                rtl/common/pulse_sync.sv rtl/common/handshake_sync.sv rtl/top/ctrl_regs.sv \
                rtl/top/link_sequencer.sv $(CPU_RTL) tb/unit/cpu/tb_card.sv \
                tb/unit/cpu/tb_dp_sink.sv tb/unit/cpu/tb_cpu_unit.sv

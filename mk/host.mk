@@ -4,7 +4,7 @@
 
 HOST_BUILD ?= $(BUILD)/host
 
-HOST_COMMON   := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv \
+HOST_COMMON   := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/joint_reset.sv rtl/common/pulse_sync.sv \
                  rtl/common/handshake_sync.sv rtl/common/fifo_unit_reset.sv rtl/common/cdc_fifo.sv
 HOST_CORE_RTL := rtl/host/host_pkg.sv $(HOST_COMMON) rtl/host/host_ram.sv rtl/host/host_rx.sv \
                  rtl/host/host_request_fifo.sv rtl/host/host_ctrl.sv rtl/host/host_write_fifo.sv \

@@ -177,7 +177,7 @@ link-ooc: $(LINK_TABLES)
 # table sets.
 BANK_BUILD  ?= $(BUILD)/banks
 BANK_JOBS   ?= 0
-BANK_COMMON := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/handshake_sync.sv
+BANK_COMMON := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/joint_reset.sv rtl/common/handshake_sync.sv
 BANK_RTL    := rtl/dp_pkg.sv rtl/host/host_pkg.sv rtl/link/coding_pkg.sv $(BANK_COMMON) \
                rtl/host/host_ctrl.sv rtl/link/table_bank_ctrl.sv \
                $(filter-out rtl/dp_pkg.sv rtl/link/coding_pkg.sv,$(LINK_RTL))

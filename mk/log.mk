@@ -3,7 +3,7 @@
 # ============================================================================
 
 LOG_BUILD  ?= $(BUILD)/log
-LOG_COMMON := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/fifo_unit_reset.sv \
+LOG_COMMON := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/joint_reset.sv rtl/common/fifo_unit_reset.sv \
               rtl/common/cdc_fifo.sv
 LOG_RTL    := rtl/dp_pkg.sv rtl/sched/sched_pkg.sv rtl/log/log_pkg.sv $(LOG_COMMON) \
               rtl/log/log_ram.sv rtl/log/confirm_fifo.sv rtl/log/log_fifo.sv \

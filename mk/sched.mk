@@ -7,7 +7,7 @@ VERILATOR   ?= verilator
 YOSYS       ?= yosys
 NEXTPNR     ?= nextpnr-ecp5
 
-COMMON_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv \
+COMMON_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/joint_reset.sv rtl/common/pulse_sync.sv \
               rtl/common/handshake_sync.sv rtl/common/fifo_unit_reset.sv rtl/common/cdc_fifo.sv \
               rtl/common/sync_fifo.sv
 
@@ -24,7 +24,7 @@ TB_FLAGS := --binary --timing -j 0 -Wno-fatal -Wno-TIMESCALEMOD -Wno-BLKSEQ -Wno
 # ============================================================================
 .PHONY: common-lint sched-lint
 common-lint:
-	@for top in sync_bits reset_sync pulse_sync handshake_sync fifo_unit_reset cdc_fifo sync_fifo; do \
+	@for top in sync_bits reset_sync joint_reset pulse_sync handshake_sync fifo_unit_reset cdc_fifo sync_fifo; do \
 	  echo "lint $$top"; \
 	  $(VERILATOR) --lint-only -Wall --top-module $$top $(COMMON_RTL) > /dev/null; \
 	done

@@ -5,7 +5,7 @@
 TOP_BUILD   ?= $(BUILD)/top
 CELLS_BB    ?= $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-TOP_COMMON  := rtl/dp_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+TOP_COMMON  := rtl/dp_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/joint_reset.sv \
                rtl/common/pulse_sync.sv rtl/common/handshake_sync.sv rtl/common/fifo_unit_reset.sv \
                rtl/common/cdc_fifo.sv
 TOP_PRIM    := $(sort $(wildcard tb/prim/*.sv))

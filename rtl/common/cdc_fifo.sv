@@ -100,8 +100,8 @@ module cdc_fifo #(
   // With EARLY_WORD the pointer compare is registered, against the write
   // pointer as it stood a clock earlier, so a new word shows one clock later
   // and the read enable of a wide head register is one LUT after flops. A
-  // reset of either side resets this side at once, so the running flags a
-  // clock old can only keep the port closed longer.
+  // word seen against a pointer that the other side has cleared is held
+  // two clocks later, after the running flag has dropped.
   generate
     if (EARLY_WORD) begin : g_early_word
       logic [A:0] rd_gray_next;

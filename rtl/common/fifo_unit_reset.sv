@@ -18,16 +18,26 @@ module fifo_unit_reset (
   output logic rd_peer_running
 );
 
-  // A reset of either side clears both sides at once, so both pointers
-  // return to zero together and no word written before the reset can be
-  // read after it. Each side then leaves reset on its own clock and opens
-  // its port only when the other side reports that it is running too.
-  logic unit_arst_n;
-
-  assign unit_arst_n = wr_rst_n & rd_rst_n;
-
-  reset_sync u_wr_reset (.clk(wr_clk), .arst_n(unit_arst_n), .rst_n(wr_unit_rst_n));
-  reset_sync u_rd_reset (.clk(rd_clk), .arst_n(unit_arst_n), .rst_n(rd_unit_rst_n));
+  // A reset of either side resets both, each on its own clock, and each side
+  // opens its port only when the other side reports that it is running.
+  // Until the later side enters reset, a pointer cleared by the other side
+  // can show through its synchronizer a clock before the running flag
+  // drops. A word fetched against it reaches the port a clock later still,
+  // when the port is already closed.
+  /* verilator lint_off PINCONNECTEMPTY */
+  joint_reset u_joint (
+    .a_clk       (wr_clk),
+    .a_rst_n     (wr_rst_n),
+    .a_request   (1'b0),
+    .a_unit_rst_n(wr_unit_rst_n),
+    .a_peer_reset(),
+    .b_clk       (rd_clk),
+    .b_rst_n     (rd_rst_n),
+    .b_request   (1'b0),
+    .b_unit_rst_n(rd_unit_rst_n),
+    .b_peer_reset()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Running flags
   always_ff @(posedge wr_clk or negedge wr_unit_rst_n) begin

@@ -21,23 +21,36 @@ module handshake_sync #(
 );
 
   // Unit reset
-  // Both sides reset together so that the request and acknowledge toggles
-  // always restart equal.
-  logic unit_arst_n;
+  // Both sides reset so that the request and acknowledge toggles always
+  // restart equal. The side reset first clears its toggle a few clocks
+  // before the other side enters reset. The other side takes no value and
+  // accepts no send while it sees the first side in reset, and the toggle
+  // synchronizers are a stage longer than those of the reset, so a cleared
+  // toggle never shows first.
   logic src_unit_rst_n;
+  logic src_peer_reset;
   logic dst_unit_rst_n;
+  logic dst_peer_reset;
 
-  assign unit_arst_n = src_rst_n & dst_rst_n;
-
-  reset_sync u_src_reset (.clk(src_clk), .arst_n(unit_arst_n), .rst_n(src_unit_rst_n));
-  reset_sync u_dst_reset (.clk(dst_clk), .arst_n(unit_arst_n), .rst_n(dst_unit_rst_n));
+  joint_reset u_joint (
+    .a_clk       (src_clk),
+    .a_rst_n     (src_rst_n),
+    .a_request   (1'b0),
+    .a_unit_rst_n(src_unit_rst_n),
+    .a_peer_reset(src_peer_reset),
+    .b_clk       (dst_clk),
+    .b_rst_n     (dst_rst_n),
+    .b_request   (1'b0),
+    .b_unit_rst_n(dst_unit_rst_n),
+    .b_peer_reset(dst_peer_reset)
+  );
 
   // Source capture
   logic             request;
   logic             acknowledge;
   logic [WIDTH-1:0] hold;
 
-  assign src_busy = (request != acknowledge) | ~src_unit_rst_n;
+  assign src_busy = (request != acknowledge) | ~src_unit_rst_n | src_peer_reset;
 
   always_ff @(posedge src_clk or negedge src_unit_rst_n) begin
     if (!src_unit_rst_n) begin
@@ -55,9 +68,16 @@ module handshake_sync #(
   // without a synchronizer.
   logic dst_request;
   logic dst_request_last;
+  logic dst_take;
 
-  sync_bits u_ack_sync (.clk(src_clk), .rst_n(src_unit_rst_n), .d(dst_request_last), .q(acknowledge));
-  sync_bits u_req_sync (.clk(dst_clk), .rst_n(dst_unit_rst_n), .d(request), .q(dst_request));
+  sync_bits #(.STAGES(3)) u_ack_sync (
+    .clk(src_clk), .rst_n(src_unit_rst_n), .d(dst_request_last), .q(acknowledge)
+  );
+  sync_bits #(.STAGES(3)) u_req_sync (
+    .clk(dst_clk), .rst_n(dst_unit_rst_n), .d(request), .q(dst_request)
+  );
+
+  assign dst_take = (dst_request ^ dst_request_last) & ~dst_peer_reset;
 
   always_ff @(posedge dst_clk or negedge dst_unit_rst_n) begin
     if (!dst_unit_rst_n) begin
@@ -67,8 +87,8 @@ module handshake_sync #(
       dst_update       <= 1'b0;
     end else begin
       dst_request_last <= dst_request;
-      dst_update       <= dst_request ^ dst_request_last;
-      if (dst_request ^ dst_request_last) begin
+      dst_update       <= dst_take;
+      if (dst_take) begin
         dst_data  <= hold;
         dst_valid <= 1'b1;
       end

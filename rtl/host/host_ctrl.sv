@@ -47,16 +47,29 @@ module host_ctrl (
   // ==========================================================================
   // Unit reset
   // ==========================================================================
-  // Both sides reset together, so the toggles restart equal. A request that
-  // is still held when the reset ends is sent again.
-  logic unit_arst_n;
+  // Both sides reset, so the toggles restart equal. A request that is
+  // still held when the reset ends is sent again. The side reset first
+  // clears its toggle a few clocks before the other side enters reset, and
+  // the other side acts on no toggle while it sees the first side in
+  // reset. The toggle synchronizers are a stage longer than those of the
+  // reset, so a cleared toggle never shows first.
   logic eth_rst_n;
+  logic eth_peer_reset;
   logic ctrl_unit_rst_n;
+  logic ctrl_peer_reset;
 
-  assign unit_arst_n = rst_eth_tx_n & rst_ctrl_n;
-
-  reset_sync u_eth_reset  (.clk(clk_eth_tx), .arst_n(unit_arst_n), .rst_n(eth_rst_n));
-  reset_sync u_ctrl_reset (.clk(clk_ctrl),   .arst_n(unit_arst_n), .rst_n(ctrl_unit_rst_n));
+  joint_reset u_joint (
+    .a_clk       (clk_eth_tx),
+    .a_rst_n     (rst_eth_tx_n),
+    .a_request   (1'b0),
+    .a_unit_rst_n(eth_rst_n),
+    .a_peer_reset(eth_peer_reset),
+    .b_clk       (clk_ctrl),
+    .b_rst_n     (rst_ctrl_n),
+    .b_request   (1'b0),
+    .b_unit_rst_n(ctrl_unit_rst_n),
+    .b_peer_reset(ctrl_peer_reset)
+  );
 
   // ==========================================================================
   // Transmit side
@@ -70,7 +83,7 @@ module host_ctrl (
   logic        ack_synced;
   logic [31:0] reply;
 
-  sync_bits u_ack_sync (.clk(clk_eth_tx), .rst_n(eth_rst_n), .d(ack_toggle), .q(ack_synced));
+  sync_bits #(.STAGES(3)) u_ack_sync (.clk(clk_eth_tx), .rst_n(eth_rst_n), .d(ack_toggle), .q(ack_synced));
 
   always_ff @(posedge clk_eth_tx or negedge eth_rst_n) begin
     if (!eth_rst_n) begin
@@ -89,7 +102,7 @@ module host_ctrl (
         hold_kind      <= ctrl_kind;
         hold_address   <= ctrl_address;
         hold_wdata     <= ctrl_wdata;
-      end else if (pending && ack_synced == request_toggle) begin
+      end else if (pending && ack_synced == request_toggle && !eth_peer_reset) begin
         pending    <= 1'b0;
         ctrl_ack   <= 1'b1;
         ctrl_rdata <= reply;
@@ -111,9 +124,11 @@ module host_ctrl (
   logic [31:0]      snapshot_frame;
   logic             swap_bank;
 
-  sync_bits u_request_sync (.clk(clk_ctrl), .rst_n(ctrl_unit_rst_n), .d(request_toggle), .q(request_synced));
+  sync_bits #(.STAGES(3)) u_request_sync (
+    .clk(clk_ctrl), .rst_n(ctrl_unit_rst_n), .d(request_toggle), .q(request_synced)
+  );
 
-  assign start     = (request_synced != seen) && !bus_busy;
+  assign start     = (request_synced != seen) && !bus_busy && !ctrl_peer_reset;
   assign swap_bank = hold_wdata[0];
 
   always_ff @(posedge clk_ctrl or negedge ctrl_unit_rst_n) begin

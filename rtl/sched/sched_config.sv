@@ -41,14 +41,26 @@ module sched_config (
   // ==========================================================================
   // Unit reset of the switch toggles
   // ==========================================================================
-  logic unit_arst_n;
+  // A reset of clk_sram clears the taken toggle a few clk_ctrl cycles
+  // before this side enters reset, so no done pulse is given while the
+  // clk_sram side is seen in reset. The toggle synchronizer is a stage
+  // longer than that of the reset, so the cleared toggle never shows first.
   logic ctrl_unit_rst_n;
+  logic ctrl_peer_reset;
   logic sram_unit_rst_n;
 
-  assign unit_arst_n = rst_ctrl_n & rst_sram_n;
-
-  reset_sync u_ctrl_reset (.clk(clk_ctrl), .arst_n(unit_arst_n), .rst_n(ctrl_unit_rst_n));
-  reset_sync u_sram_reset (.clk(clk_sram), .arst_n(unit_arst_n), .rst_n(sram_unit_rst_n));
+  joint_reset u_joint (
+    .a_clk       (clk_ctrl),
+    .a_rst_n     (rst_ctrl_n),
+    .a_request   (1'b0),
+    .a_unit_rst_n(ctrl_unit_rst_n),
+    .a_peer_reset(ctrl_peer_reset),
+    .b_clk       (clk_sram),
+    .b_rst_n     (rst_sram_n),
+    .b_request   (1'b0),
+    .b_unit_rst_n(sram_unit_rst_n),
+    .b_peer_reset()
+  );
 
   // ==========================================================================
   // Switch request, clk_ctrl
@@ -73,7 +85,7 @@ module sched_config (
       cfg_switch_done  <= 1'b0;
     end else begin
       outstanding_last <= outstanding;
-      cfg_switch_done  <= outstanding_last & ~outstanding;
+      cfg_switch_done  <= outstanding_last & ~outstanding & ~ctrl_peer_reset;
       if (cfg_switch && !outstanding && !outstanding_last && !awaiting_clear)
         request_toggle <= ~request_toggle;
       if (outstanding_last && !outstanding) awaiting_clear <= 1'b1;
@@ -81,7 +93,9 @@ module sched_config (
     end
   end
 
-  sync_bits u_taken_sync (.clk(clk_ctrl), .rst_n(ctrl_unit_rst_n), .d(taken_toggle), .q(taken_in_ctrl));
+  sync_bits #(.STAGES(3)) u_taken_sync (
+    .clk(clk_ctrl), .rst_n(ctrl_unit_rst_n), .d(taken_toggle), .q(taken_in_ctrl)
+  );
   sync_bits u_half_sync  (.clk(clk_ctrl), .rst_n(rst_ctrl_n), .d(active_half), .q(cfg_active_half));
 
   // ==========================================================================

@@ -140,9 +140,11 @@ module sched_top #(
   // ==========================================================================
   // The whole path from the prefetch to the lane queues is one reset unit.
   // A reset of clk_sram or clk_core, or RUN cleared, empties it on both
-  // sides at once, and the list then restarts from its first event.
+  // sides, and the list then restarts from its first event. Each side
+  // enters reset on its own clock edge, or at once with its domain reset,
+  // because the SRAM controller and the lane engines sample the path and
+  // are not reset with it.
   logic run_sram;
-  logic path_arst_n;
   logic path_sram_rst_n;
   logic path_core_rst_n;
 
@@ -151,10 +153,18 @@ module sched_top #(
     else             run_sram <= run;
   end
 
-  assign path_arst_n = rst_sram_n & rst_core_n & run_sram;
-
-  reset_sync u_path_sram_reset (.clk(clk_sram), .arst_n(path_arst_n), .rst_n(path_sram_rst_n));
-  reset_sync u_path_core_reset (.clk(clk_core), .arst_n(path_arst_n), .rst_n(path_core_rst_n));
+  joint_reset u_path_reset (
+    .a_clk       (clk_sram),
+    .a_rst_n     (rst_sram_n),
+    .a_request   (~run_sram),
+    .a_unit_rst_n(path_sram_rst_n),
+    .a_peer_reset(),
+    .b_clk       (clk_core),
+    .b_rst_n     (rst_core_n),
+    .b_request   (1'b0),
+    .b_unit_rst_n(path_core_rst_n),
+    .b_peer_reset()
+  );
 
   // ==========================================================================
   // SRAM controller and prefetch

@@ -80,6 +80,7 @@ module tb_cdc_fifo;
   // Scoreboard
   // ==========================================================================
   logic [WIDTH-1:0] expected [$];
+  bit               optional [$];
   int errors     = 0;
   int pushed     = 0;
   int popped     = 0;
@@ -95,26 +96,57 @@ module tb_cdc_fifo;
     if (errors <= 10) $display("ERROR %0t: %s", $realtime, what);
   endtask
 
-  // Words in flight are lost at a reset of either side, nothing else.
-  always @(negedge wr_rst_n or negedge rd_rst_n) begin
-    flushed += expected.size();
-    expected.delete();
+  // Words lost at a reset
+  // Each side enters the unit reset on its own clock, so the side reset
+  // later can still pass words for a few cycles. Every word in flight when
+  // either side's unit reset asserts may therefore be lost, and may also
+  // still be read in order. No other word may be lost.
+  always @(negedge dut.wr_unit_rst_n or negedge dut.rd_unit_rst_n) begin
+    foreach (optional[i]) optional[i] = 1'b1;
   end
 
   // Ports closed during reset
   // Checked a little after each edge, and only for a reset seen at the edge
   // too, because a reset asserted in the same time step as the edge or the
-  // check is a race in simulation.
+  // check is a race in simulation. The other side's port is bounded below.
   task automatic check_closed();
-    logic in_reset;
-    in_reset = !wr_rst_n || !rd_rst_n;
+    logic wr_in_reset;
+    logic rd_in_reset;
+    wr_in_reset = !wr_rst_n;
+    rd_in_reset = !rd_rst_n;
     #0.05;
-    if (in_reset && (!wr_rst_n || !rd_rst_n) && (wr_ready || rd_valid))
-      fail($sformatf("port open during reset: wr_ready=%b rd_valid=%b", wr_ready, rd_valid));
+    if (wr_in_reset && !wr_rst_n && wr_ready)
+      fail("write port open during a write-side reset");
+    if (rd_in_reset && !rd_rst_n && rd_valid)
+      fail("read port open during a read-side reset");
   endtask
 
   always @(posedge wr_clk) check_closed();
   always @(posedge rd_clk) check_closed();
+
+  // The other side's port closes within PEER_CLOSE of its own clocks, and
+  // the handshake keeps it closed for longer than that.
+  localparam int PEER_CLOSE = 5;
+
+  int peer_checks = 0;
+
+  always @(negedge wr_rst_n) begin
+    repeat (PEER_CLOSE) @(posedge rd_clk);
+    #0.05;
+    if (!rd_stopped && !wr_stopped) begin
+      peer_checks++;
+      if (rd_valid) fail("read port still open after a write-side reset");
+    end
+  end
+
+  always @(negedge rd_rst_n) begin
+    repeat (PEER_CLOSE) @(posedge wr_clk);
+    #0.05;
+    if (!rd_stopped && !wr_stopped) begin
+      peer_checks++;
+      if (wr_ready) fail("write port still open after a read-side reset");
+    end
+  end
 
   // ==========================================================================
   // Write side
@@ -123,14 +155,19 @@ module tb_cdc_fifo;
   int rd_stall = 30;
 
   always @(posedge wr_clk) begin
-    if (wr_rst_n && wr_en && wr_ready) begin
+    // Every word written is new, so a word lost and a word repeated
+    // cannot look alike.
+    bit taken;
+    taken = wr_rst_n && wr_en && wr_ready;
+    if (taken) begin
       expected.push_back(wr_data);
+      optional.push_back(1'b0);
       pushed++;
     end
     if (wr_rst_n && !wr_ready && expected.size() >= (1 << DEPTH_LOG2)) full_seen++;
 
     #0.1;
-    if (wr_en && wr_ready) wr_data = wr_data + 1'b1;
+    if (taken) wr_data = wr_data + 1'b1;
     wr_en = $urandom_range(99) >= wr_stall;
   end
 
@@ -139,12 +176,18 @@ module tb_cdc_fifo;
   // ==========================================================================
   always @(posedge rd_clk) begin
     if (rd_rst_n && rd_en && rd_valid) begin
+      while (expected.size() > 1 && optional[0] && rd_data !== expected[0]) begin
+        void'(expected.pop_front());
+        void'(optional.pop_front());
+        flushed++;
+      end
       if (expected.size() == 0)
         fail($sformatf("word %h read with nothing expected", rd_data));
       else begin
         if (rd_data !== expected[0])
           fail($sformatf("read %h, expected %h", rd_data, expected[0]));
         void'(expected.pop_front());
+        void'(optional.pop_front());
       end
       popped++;
     end
@@ -188,6 +231,7 @@ module tb_cdc_fifo;
     #20 rd_rst_n = 1'b0;
     rd_resets++;
     #20 rd_rst_n = 1'b1;
+    repeat (PEER_CLOSE) @(posedge wr_clk);
     repeat (100) begin
       @(posedge wr_clk) #0.1;
       if (wr_ready) fail("wr_ready high while the read clock is stopped");
@@ -201,6 +245,7 @@ module tb_cdc_fifo;
     #20 wr_rst_n = 1'b0;
     wr_resets++;
     #20 wr_rst_n = 1'b1;
+    repeat (PEER_CLOSE) @(posedge rd_clk);
     repeat (100) begin
       @(posedge rd_clk) #0.1;
       if (rd_valid) fail("rd_valid high while the write clock is stopped");
@@ -234,12 +279,18 @@ module tb_cdc_fifo;
     rd_stall = 0;
     repeat (200) @(posedge rd_clk);
 
+    while (expected.size() != 0 && optional[0]) begin
+      void'(expected.pop_front());
+      void'(optional.pop_front());
+      flushed++;
+    end
     if (expected.size() != 0) fail($sformatf("%0d words never read", expected.size()));
     if (pushed < cycles / 8)  fail($sformatf("only %0d words written", pushed));
     if (full_seen == 0)       fail("FIFO never filled");
     if (wr_resets == 0 || rd_resets == 0) fail("a side was never reset");
     if (flushed == 0)         fail("no reset hit a FIFO holding words");
     if (stopped_checks < 400) fail("stopped clocks not exercised");
+    if (peer_checks == 0)     fail("no peer port checked during a reset");
 
     $display("cdc_fifo LUTRAM=%0d %s seed=%0d: %0d written, %0d read, %0d flushed, %0d/%0d resets, full %0d cycles, transfers tried in the first cycle after %0d/%0d resets",
              LUTRAM, $test$plusargs("rdfast") ? "rdfast" : "wrfast", seed, pushed, popped, flushed, wr_resets, rd_resets, full_seen, first_wr, first_rd);
