@@ -4,15 +4,16 @@
 # Run by nextpnr after routing. For every net in the fan-out of a net listed
 # as quasi-static in tools/pnr_summary.py, writes the launch clocks that
 # reach it without passing a quasi-static net, into the file named by
-# QUASI_STATIC_JSON. Reachability is taken from the netlist only. A cell
-# other than TRELLIS_FF passes every input to every output, which can only
-# count a launch clock too many.
+# QUASI_STATIC_JSON, together with the flops that sample a flop cleared
+# through an asynchronous reset. Reachability is taken from the netlist
+# only. A cell other than TRELLIS_FF passes every input to every output,
+# which can only count a launch clock or a sampling flop too many.
 import json
 import os
 import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "tools"))
-from pnr_summary import QUASI_STATIC, is_quasi_static  # noqa: E402
+from pnr_summary import QUASI_STATIC, SYNC_STAGE, async_clear_findings, is_quasi_static  # noqa: E402
 
 CLOCK_PORTS = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "SCLK", "ECLK"}
 PAD_CELLS = {"TRELLIS_IO", "$nextpnr_ibuf", "$nextpnr_iobuf"}
@@ -127,9 +128,96 @@ for name, net in nets.items():
             delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
             insertion[name] = min(delay, insertion.get(name, delay))
 
+# ----------------------------------------------------------------------------
+# Paths through asynchronous clears
+# ----------------------------------------------------------------------------
+CONSTANT_CELLS = {"GND", "VCC"}
+
+
+def param(cell, key):
+    for name, value in pairs(cell.params):
+        if name == key:
+            return str(value)
+    return ""
+
+
+def live(net):
+    if net is None or net.driver.cell is None:
+        return None
+    if net.driver.cell.type in CONSTANT_CELLS or net.name.startswith("$PACKER_"):
+        return None
+    return net.name
+
+
+flops = {}
+for name, cell in pairs(ctx.cells):
+    if cell.type != "TRELLIS_FF":
+        continue
+    ports = {port: value.net for port, value in pairs(cell.ports)}
+    reset = live(ports.get("LSR"))
+    is_async = "ASYNC" in param(cell, "SRMODE")
+    flops[name] = (live(ports.get("CLK")), reset if is_async else None,
+                   live(ports.get("Q")), bool(SYNC_STAGE.search(name)), reset is not None)
+
+fan_out_of = {}
+
+
+def fan_out(name):
+    """Flop input pins that a net reaches through logic."""
+    if name in fan_out_of:
+        return fan_out_of[name]
+    found, seen, stack = [], {name}, [name]
+    while stack:
+        for user in users_of(nets[stack.pop()]):
+            if user.port in CLOCK_PORTS:
+                continue
+            if user.cell.type == "TRELLIS_FF":
+                found.append((user.cell.name, user.port))
+                continue
+            for net in outputs(user.cell):
+                if net.name not in seen:
+                    seen.add(net.name)
+                    stack.append(net.name)
+    fan_out_of[name] = found
+    return found
+
+
+launch_of = {}
+
+
+def launch_clocks(name):
+    """Clocks of the flops whose Q reaches a net through logic."""
+    if name in launch_of:
+        return launch_of[name]
+    found, seen, stack = set(), {name}, [name]
+    while stack:
+        cell = nets[stack.pop()].driver.cell
+        if cell is None:
+            continue
+        if cell.type == "TRELLIS_FF":
+            found.add(flops[cell.name][0])
+            continue
+        if cell.type in PAD_CELLS:
+            found.add("<async>")
+        for port, net in inputs(cell):
+            if port not in CLOCK_PORTS and net.name not in seen:
+                seen.add(net.name)
+                stack.append(net.name)
+    launch_of[name] = found
+    return found
+
+
+q_nets = {entry[2] for entry in flops.values() if entry[2] is not None}
+resets = {entry[1] for entry in flops.values() if entry[1] is not None}
+clears = async_clear_findings(flops, {net: fan_out(net) for net in q_nets},
+                              {net: launch_clocks(net) for net in resets})
+
 path = os.environ.get("QUASI_STATIC_JSON", "quasi_static.json")
 with open(path, "w") as handle:
     json.dump({"listed": sorted(QUASI_STATIC), "found": found, "insertion": insertion,
                "nets": {name: {"clocks": sorted(clocks[name]), "behind": sorted(behind[name])}
-                        for name in sorted(cone)}}, handle, indent=0)
-print(f"quasi_static.py: {len(found)} quasi-static nets, {len(cone)} nets in their fan-out")
+                        for name in sorted(cone)},
+               "async_clears": [{"reset": root, "launch": launch, "cleared": cleared, "sampler": sampler}
+                                for root, launch, cleared, sampler in clears]}, handle, indent=0)
+print(f"quasi_static.py: {len(found)} quasi-static nets, {len(cone)} nets in their fan-out, "
+      f"{len(resets)} asynchronous resets, {len(clears)} flops sampling an asynchronous clear")

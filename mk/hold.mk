@@ -49,7 +49,7 @@ $(CROSS_DIR)/%.json: tests/cases/pnr/crossing_paths.v
 	  synth_ecp5 -top crossing_paths -json $@"
 
 .PHONY: pnr-crossing-test
-pnr-crossing-test: $(CROSS_DIR)/short.json $(CROSS_DIR)/long.json
+pnr-crossing-test: pnr-clear-test $(CROSS_DIR)/short.json $(CROSS_DIR)/long.json
 	@for run in short long; do \
 	  dir=$(CROSS_DIR)/$$run/seed1; mkdir -p $$dir; rm -f $$dir/*; \
 	  rc=0; QUASI_STATIC_JSON=$$dir/quasi_static.json nextpnr-ecp5 $(DEVICE) \
@@ -72,3 +72,40 @@ pnr-crossing-test: $(CROSS_DIR)/short.json $(CROSS_DIR)/long.json
 	  awk -v real=$$real -v exempt=$$exempt 'BEGIN { exit !(exempt > real) }' \
 	  || { echo "FAIL  crossing check: the real path ($$real ns) is the worst of the pair, not a quasi-static one ($$exempt ns)"; exit 1; }; \
 	  echo "PASS  crossing check: one-LUT real path passes, eight-LUT real path of $$real ns fails behind quasi-static paths of up to $$exempt ns"
+
+# ============================================================================
+# Paths through an asynchronous clear
+# ============================================================================
+# A clk_b unit reset is asserted by a clk_a flop, through a reset
+# synchronizer in one run and through a clk_b synchronizer in the other. A
+# clk_b flop outside the unit samples a unit flop. The summary must fail the
+# first run at that flop and pass the second.
+CLEAR_DIR := $(BUILD)/async_clear
+
+$(CLEAR_DIR)/%.json: tests/cases/pnr/async_clear.v
+	@mkdir -p $(@D)
+	yosys -q -l $(CLEAR_DIR)/$*.yosys.log -p "read_verilog $<; \
+	  chparam -set SYNC_ASSERT $(if $(filter sync,$*),1,0) async_clear; \
+	  synth_ecp5 -top async_clear -json $@"
+
+.PHONY: pnr-clear-test
+pnr-clear-test: $(CLEAR_DIR)/async.json $(CLEAR_DIR)/sync.json
+	@for run in async sync; do \
+	  dir=$(CLEAR_DIR)/$$run/seed1; mkdir -p $$dir; rm -f $$dir/*; \
+	  rc=0; QUASI_STATIC_JSON=$$dir/quasi_static.json nextpnr-ecp5 $(DEVICE) \
+	    --json $(CLEAR_DIR)/$$run.json --lpf tests/cases/pnr/async_clear.lpf \
+	    --post-route flow/quasi_static.py --report $$dir/report.json --detailed-timing-report \
+	    --log $$dir/nextpnr.log > /dev/null 2>&1 || rc=$$?; \
+	  echo $$rc > $$dir/rc; \
+	done
+	@python3 tools/pnr_summary.py $(CLEAR_DIR)/sync 1 > $(CLEAR_DIR)/sync.txt \
+	  || { cat $(CLEAR_DIR)/sync.txt; echo "FAIL  clear check: reset asserted on its own clock did not pass"; exit 1; }
+	@grep -q "seed 1: no flop samples an asynchronous clear" $(CLEAR_DIR)/sync.txt \
+	  || { cat $(CLEAR_DIR)/sync.txt; echo "FAIL  clear check: no clear result in the summary"; exit 1; }
+	@! python3 tools/pnr_summary.py $(CLEAR_DIR)/async 1 > $(CLEAR_DIR)/async.txt \
+	  || { cat $(CLEAR_DIR)/async.txt; echo "FAIL  clear check: reset asserted from clk_a passed"; exit 1; }
+	@line=$$(grep -E "seed 1: asynchronous clear .* from .*clk_a.* clears .*, sampled in its own clock by .* outside its reset" \
+	  $(CLEAR_DIR)/async.txt | head -1) \
+	  || { cat $(CLEAR_DIR)/async.txt; echo "FAIL  clear check: sampling flop not reported"; exit 1; }; \
+	  echo "PASS  clear check: unit reset from clk_a fails ($${line#seed 1: }), from a clk_b synchronizer passes"
+

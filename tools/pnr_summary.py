@@ -5,8 +5,9 @@
 """Reads the nextpnr report of every seed and prints the clock table against
 the targets and the utilization. Exits non-zero if a report is missing, a
 clock misses its target on every seed, a seed has a hold violation, an
-unfinished log or a crossing path over its bound, or its crossings cannot
-be checked."""
+unfinished log, a crossing path over its bound or a flop that samples an
+asynchronous clear from another clock, or its crossings cannot be
+checked."""
 import json
 import os
 import re
@@ -53,6 +54,61 @@ def chain_reset_nets(report):
         if cells and len(cells) <= RESET_STAGES and any(CHAIN_RESET.search(cell) for cell in cells):
             found.add(net["net"])
     return found
+
+
+# ----------------------------------------------------------------------------
+# Paths through an asynchronous clear
+# ----------------------------------------------------------------------------
+# A reset net clears its flops as soon as it asserts, and so do the reset
+# nets that those flops drive in turn. The routed report ends such a path
+# at the first LSR pin and nextpnr times no LSR to Q arc, so the walk below
+# follows it. A flop that samples a flop cleared this way is a finding when
+# it is clocked by the same clock as that flop, is not cleared by the same
+# reset, and the reset can assert on another clock's edge. Flops without an
+# asynchronous reset count as cleared, because their contents are only
+# read behind a flag of their reset unit. A synchronizer stage is an
+# intended endpoint.
+SYNC_STAGE = re.compile(r"(^|\.)chain(\[[0-9]+\])*(_TRELLIS_FF[^.]*)?$")
+
+
+def async_clear_findings(flops, fan_out, drivers):
+    """flops: name -> (clock net, asynchronous reset net or None, Q net,
+    synchronizer stage, has a reset). fan_out: net -> [(flop, port)] of the
+    flop input pins that it reaches through logic. drivers: net -> launch
+    clocks of the flops whose Q reaches it through logic, "<async>" for a
+    pad. Returns (root net, launch clocks, cleared flop, sampling flop)."""
+    cleared_by = {}
+    for name, (_, reset, _, _, _) in flops.items():
+        if reset is not None:
+            cleared_by.setdefault(reset, []).append(name)
+
+    findings = []
+    for root in sorted(cleared_by):
+        launch = set(drivers.get(root, ()))
+        cleared, seen, stack = set(), {root}, [root]
+        while stack:
+            net = stack.pop()
+            for name in cleared_by.get(net, ()):
+                if name in cleared:
+                    continue
+                cleared.add(name)
+                for user, port in fan_out.get(flops[name][2], ()):
+                    reset = flops[user][1]
+                    if port == "LSR" and reset is not None and reset not in seen:
+                        seen.add(reset)
+                        stack.append(reset)
+        for name in sorted(cleared):
+            clock = flops[name][0]
+            if not launch - {clock}:
+                continue
+            for user, port in fan_out.get(flops[name][2], ()):
+                user_clock, user_reset, _, stage, has_reset = flops[user]
+                if port == "LSR" and user_reset is not None:
+                    continue
+                if user in cleared or not has_reset or stage or user_clock != clock:
+                    continue
+                findings.append((root, sorted(launch), name, user))
+    return findings
 
 
 def is_quasi_static(net):
@@ -128,11 +184,13 @@ def read_cones(path):
         data = json.load(handle)
     if sorted(data.get("listed", [])) != sorted(QUASI_STATIC):
         return None, f"{os.path.basename(path)} lists other quasi-static nets than this summary"
+    if "async_clears" not in data:
+        return None, f"{os.path.basename(path)} has no paths through asynchronous clears"
     cones = {}
     for name, entry in data["nets"].items():
         cones[name] = {"clocks": {clock_name(c) for c in entry["clocks"]}, "behind": entry["behind"]}
     insertion = {clock_name(name): delay for name, delay in data["insertion"].items()}
-    return (cones, insertion), None
+    return (cones, insertion, data["async_clears"]), None
 
 
 def hold_violations(text):
@@ -236,7 +294,8 @@ def main():
                                               text.split("Routing complete")[-1])}
             with open(os.path.join(pnr_dir, f"seed{seed}", "report.json")) as handle:
                 report = json.load(handle)
-            rows = crossings(report, *netlist, periods, setup)
+            cones, insertion, clears = netlist
+            rows = crossings(report, cones, insertion, periods, setup)
             del report
             missing = {pair for pair in listed - {(launch, capture) for launch, capture, _, _ in rows}
                        if "<async>" not in pair}
@@ -269,6 +328,14 @@ def main():
                     limit = f"{bound:.2f} ns" if bound is not None else "none, asynchronous port"
                     print(f"seed {seed}: crossing {launch} -> {capture} {pair['delay']:.2f} ns, "
                           f"bound {limit}{exempt}")
+            # A path through an asynchronous clear has no bound
+            for clear in clears:
+                all_met = False
+                launch = ", ".join(clock_name(clock) for clock in clear["launch"])
+                print(f"seed {seed}: asynchronous clear {clear['reset']} from {launch} clears "
+                      f"{clear['cleared']}, sampled in its own clock by {clear['sampler']} outside its reset")
+            if seed == next(iter(reports)) and not clears:
+                print(f"seed {seed}: no flop samples an asynchronous clear from another clock")
         stdout = os.path.join(pnr_dir, f"seed{seed}", "stdout.log")
         if os.path.exists(stdout):
             for line in open(stdout):
