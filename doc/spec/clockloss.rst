@@ -128,6 +128,10 @@ clk_ctrl cycles, with rst_core_n still asserted:
 5. Select the core clock in the DCSC.
 6. Release rst_core_n with the restart state loaded.
 
+The link is up 8 clk_ctrl cycles after rst_core_n is seen released. Every
+unit reset between clk_ctrl and clk_core (section *Unit resets*) has ended
+by then, so an entry armed at LINK_UP reaches the core.
+
 Retrain
 -------
 

@@ -22,17 +22,23 @@ module joint_reset (
   // with that side's domain reset, so that logic outside the unit never
   // sees a unit flop cleared in mid-cycle by the other clock. A side that
   // starts a reset holds it until the peer has copied the hold back, and
-  // leaves it only after the peer has seen it drop. Both sides are
-  // therefore in reset together at some point of every unit reset, and
+  // the peer leaves reset only after it has seen the hold drop. Both sides
+  // are therefore in reset together at some point of every unit reset, and
   // neither leaves before the other has entered.
+  //
+  // A hold is not raised again until the peer's copy of the last one has
+  // dropped, so an acknowledge is never taken from an earlier hold. A
+  // request in that time is kept in again, which holds the unit reset.
   //
   // a_rst_n and b_rst_n must be domain resets released on their own clock.
   // peer_reset is the peer's hold as seen on this side.
   logic a_hold;
   logic a_done;
+  logic a_again;
   logic a_peer_ack;
   logic b_hold;
   logic b_done;
+  logic b_again;
   logic b_peer_ack;
 
   // ==========================================================================
@@ -43,17 +49,20 @@ module joint_reset (
 
   always_ff @(posedge a_clk or negedge a_rst_n) begin
     if (!a_rst_n) begin
-      a_hold <= 1'b1;
-      a_done <= 1'b0;
+      a_hold  <= 1'b1;
+      a_done  <= 1'b0;
+      a_again <= 1'b0;
     end else if (a_hold) begin
       if (a_peer_ack && !a_request) begin
         a_hold <= 1'b0;
         a_done <= 1'b1;
       end
     end else if (a_done) begin
+      a_again <= a_again | a_request;
       if (!a_peer_ack) begin
-        a_done <= 1'b0;
-        a_hold <= a_request;
+        a_done  <= 1'b0;
+        a_again <= 1'b0;
+        a_hold  <= a_request | a_again;
       end
     end else begin
       a_hold <= a_request;
@@ -62,7 +71,7 @@ module joint_reset (
 
   always_ff @(posedge a_clk or negedge a_rst_n) begin
     if (!a_rst_n) a_unit_rst_n <= 1'b0;
-    else          a_unit_rst_n <= ~(a_request | a_hold | a_done | a_peer_reset);
+    else          a_unit_rst_n <= ~(a_request | a_hold | a_again | a_peer_reset);
   end
 
   // ==========================================================================
@@ -73,17 +82,20 @@ module joint_reset (
 
   always_ff @(posedge b_clk or negedge b_rst_n) begin
     if (!b_rst_n) begin
-      b_hold <= 1'b1;
-      b_done <= 1'b0;
+      b_hold  <= 1'b1;
+      b_done  <= 1'b0;
+      b_again <= 1'b0;
     end else if (b_hold) begin
       if (b_peer_ack && !b_request) begin
         b_hold <= 1'b0;
         b_done <= 1'b1;
       end
     end else if (b_done) begin
+      b_again <= b_again | b_request;
       if (!b_peer_ack) begin
-        b_done <= 1'b0;
-        b_hold <= b_request;
+        b_done  <= 1'b0;
+        b_again <= 1'b0;
+        b_hold  <= b_request | b_again;
       end
     end else begin
       b_hold <= b_request;
@@ -92,7 +104,7 @@ module joint_reset (
 
   always_ff @(posedge b_clk or negedge b_rst_n) begin
     if (!b_rst_n) b_unit_rst_n <= 1'b0;
-    else          b_unit_rst_n <= ~(b_request | b_hold | b_done | b_peer_reset);
+    else          b_unit_rst_n <= ~(b_request | b_hold | b_again | b_peer_reset);
   end
 
 endmodule

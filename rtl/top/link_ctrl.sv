@@ -120,10 +120,13 @@ module link_ctrl #(
   assign stop_now   = state == S_LOST && draining && count == 16'(STOP_CYCLES - 1);
   assign drain_done = count >= 16'(STOP_CYCLES + 2) && log_drained;
 
+  // The link is up STEP_CYCLES after rst_core_n is seen released. Every
+  // unit reset between clk_ctrl and clk_core has ended by then, so a
+  // training entry armed at LINK_UP is not lost in its crossing.
   always_comb begin
     unique case (state)
       S_GEAR:     step_ready = step_done && gear_running;
-      S_CORE_RUN: step_ready = gear_running && core_running;
+      S_CORE_RUN: step_ready = gear_running && core_running && step_done;
       default:    step_ready = step_done;
     endcase
   end
@@ -195,6 +198,8 @@ module link_ctrl #(
             draining     <= state == S_CORE_RUN;
           end else if (step_ready) begin
             state <= next_step(state);
+            count <= '0;
+          end else if (state == S_CORE_RUN && !core_running) begin
             count <= '0;
           end
         end
