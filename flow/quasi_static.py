@@ -157,7 +157,7 @@ for name, cell in pairs(ctx.cells):
     reset = live(ports.get("LSR"))
     is_async = "ASYNC" in param(cell, "SRMODE")
     flops[name] = (live(ports.get("CLK")), reset if is_async else None,
-                   live(ports.get("Q")), bool(SYNC_STAGE.search(name)), reset is not None)
+                   live(ports.get("Q")), bool(SYNC_STAGE.search(name)))
 
 fan_out_of = {}
 

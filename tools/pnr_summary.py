@@ -73,12 +73,12 @@ SYNC_STAGE = re.compile(r"(^|\.)chain(\[[0-9]+\])*(_TRELLIS_FF[^.]*)?$")
 
 def async_clear_findings(flops, fan_out, drivers):
     """flops: name -> (clock net, asynchronous reset net or None, Q net,
-    synchronizer stage, has a reset). fan_out: net -> [(flop, port)] of the
+    synchronizer stage). fan_out: net -> [(flop, port)] of the
     flop input pins that it reaches through logic. drivers: net -> launch
     clocks of the flops whose Q reaches it through logic, "<async>" for a
     pad. Returns (root net, launch clocks, cleared flop, sampling flop)."""
     cleared_by = {}
-    for name, (_, reset, _, _, _) in flops.items():
+    for name, (_, reset, _, _) in flops.items():
         if reset is not None:
             cleared_by.setdefault(reset, []).append(name)
 
@@ -102,10 +102,8 @@ def async_clear_findings(flops, fan_out, drivers):
             if not launch - {clock}:
                 continue
             for user, port in fan_out.get(flops[name][2], ()):
-                user_clock, user_reset, _, stage, has_reset = flops[user]
-                if port == "LSR" and user_reset is not None:
-                    continue
-                if user in cleared or not has_reset or stage or user_clock != clock:
+                user_clock, user_reset, _, stage = flops[user]
+                if user in cleared or user_reset is None or stage or user_clock != clock:
                     continue
                 findings.append((root, sorted(launch), name, user))
     return findings
