@@ -77,9 +77,16 @@ module host_log #(
   // finds in the buffer, or in a frame that it cuts, are therefore sent in
   // the first frame after the next LOG_START instead of being lost
   // uncounted, because the log FIFO counts only the records it still holds.
+  //
+  // rst_ctrl_n is synchronized without a reset of its own, so the buffer
+  // enters reset on a clk_eth_tx edge and the frame logic around it never
+  // sees it cleared in mid-cycle. clk_eth_tx runs from the system PLL while
+  // rst_ctrl_n is asserted, so the buffer is reset at power-on as well.
   logic buffer_rst_n;
 
-  reset_sync u_buffer_reset (.clk(clk_eth_tx), .arst_n(rst_ctrl_n), .rst_n(buffer_rst_n));
+  sync_bits #(.STAGES(3)) u_buffer_reset (
+    .clk(clk_eth_tx), .rst_n(1'b1), .d(rst_ctrl_n), .q(buffer_rst_n)
+  );
 
   logic [6:0]   count;
   logic         sending;

@@ -31,3 +31,9 @@ lint_off -rule UNUSEDSIGNAL -file "*/host_ram.sv" -match "*'data_b'*"
 
 // Bits 31:27 of a register write carry no field of the MDIO master
 lint_off -rule UNUSEDSIGNAL -file "*/mdio_master.sv" -match "*'reg_wdata'*"
+
+// Resets of other domains synchronized as data
+lint_off -rule SYNCASYNCNET -file "*/host_core.sv" -match "*'rst_eth_tx_n'*"
+lint_off -rule SYNCASYNCNET -file "*/host_core.sv" -match "*'rst_ctrl_n'*"
+lint_off -rule SYNCASYNCNET -file "*/host_port.sv" -match "*'rst_eth_tx_n'*"
+lint_off -rule SYNCASYNCNET -file "*/host_port.sv" -match "*'rst_ctrl_n'*"

@@ -48,10 +48,16 @@ module log_fifo #(
   // The read pointers are not cleared by rd_rst_n. They freeze while the
   // read port is closed, so the write side can count exactly the records
   // that a read-side reset throws away before it clears both pointers.
+  //
+  // wr_rst_n is synchronized without a reset of its own, so the pointers
+  // are cleared on an rd_clk edge and the reader never sees rd_valid fall
+  // in mid-cycle. rd_clk must run while wr_rst_n is asserted at power-on.
   logic rd_pointer_rst_n;
   logic rd_port_rst_n;
 
-  reset_sync u_rd_pointer_reset (.clk(rd_clk), .arst_n(wr_rst_n), .rst_n(rd_pointer_rst_n));
+  sync_bits #(.STAGES(3)) u_rd_pointer_reset (
+    .clk(rd_clk), .rst_n(1'b1), .d(wr_rst_n), .q(rd_pointer_rst_n)
+  );
 
   assign rd_port_rst_n = rd_rst_n & rd_pointer_rst_n;
 

@@ -22,3 +22,7 @@ lint_off -rule SYNCASYNCNET -file "*rtl/top/dp_top.sv" -match "*'dp_top.rst_core
 // Shared constants that a unit linted alone does not use
 lint_off -rule UNUSEDPARAM -file "*dp_pkg.sv"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/dp_top.sv" -match "*'dp_top.core_arst_n'*"
+
+// The host port and the log FIFO synchronize other domains' resets as data
+lint_off -rule SYNCASYNCNET -file "*rtl/top/dp_top.sv" -match "*'dp_top.rst_ctrl_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top/dp_top.sv" -match "*'dp_top.rst_eth_tx_n'*"

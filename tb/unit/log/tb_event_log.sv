@@ -629,10 +629,26 @@ module tb_event_log;
 
   always @(posedge clk_eth_tx) begin
     bit in_reset;
-    in_reset = !rst_eth_tx_n || !rst_ctrl_n;
+    in_reset = !rst_eth_tx_n;
     #0.05;
-    if (in_reset && (!rst_eth_tx_n || !rst_ctrl_n) && log_valid)
-      fail("log_valid during an eth_tx or control reset");
+    if (in_reset && !rst_eth_tx_n && log_valid)
+      fail("log_valid during an eth_tx reset");
+  end
+
+  // The read side enters a control reset on its own clock
+  localparam int READ_CLOSE = 4;
+
+  int read_close_checks = 0;
+
+  always @(negedge rst_ctrl_n) begin
+    repeat (READ_CLOSE - 1) @(posedge clk_eth_tx);
+    while (!rst_ctrl_n) begin
+      @(posedge clk_eth_tx) #0.05;
+      if (rst_ctrl_n) break;
+      read_close_checks++;
+      if (log_valid) fail($sformatf("log_valid later than %0d clk_eth_tx cycles into a control reset",
+                                    READ_CLOSE));
+    end
   end
 
   always @(posedge clk_ctrl) begin
@@ -741,8 +757,9 @@ module tb_event_log;
 
   // The control reset takes link control with it, and link control holds
   // both link domains in reset while it is reset itself. Everything in
-  // flight is lost without a count. Training is pulsed in the first
-  // control cycle after the release.
+  // flight is lost without a count, apart from the records that the read
+  // side still passes before it enters the reset on its own clock.
+  // Training is pulsed in the first control cycle after the release.
   task automatic control_reset();
     #0.3;
     rst_ctrl_n = 1'b0;
@@ -753,6 +770,7 @@ module tb_event_log;
                                            lane_expect[2].size() + lane_expect[3].size()) + 64)
       fail($sformatf("LOST %0d exceeds what can have been dropped before the control reset",
                      lost_reported));
+    repeat (READ_CLOSE) @(posedge clk_eth_tx);
     forget_expectations();
     lost_reported = 0;
     skipped       = 0;
@@ -1124,6 +1142,7 @@ module tb_event_log;
     if (records_by_type[3] < 3)   fail("too few RESUME records");
     if (max_uncertain <= 32)      fail("no stop with more than 32 uncertain events");
     if (eth_resets < 1 || ctrl_resets < 1) fail("a reset was not exercised");
+    if (read_close_checks < 1)    fail("the read port was not checked in a control reset");
     if (issue_backpressure == 0)  fail("issue_ready never held a scheduler");
     if (wrap_stops < 5)           fail("a window-edge stop was left out");
 
