@@ -159,6 +159,42 @@ for name, cell in pairs(ctx.cells):
     flops[name] = (live(ports.get("CLK")), reset if is_async else None,
                    live(ports.get("Q")), bool(SYNC_STAGE.search(name)))
 
+# Synchronizer stages: flops named as a chain, and a flop of the same clock
+# whose D input is the Q of one, which packing names after its output.
+data_of = {}
+for name, cell in pairs(ctx.cells):
+    if cell.type == "TRELLIS_FF":
+        data_of[name] = live({port: value.net for port, value in pairs(cell.ports)}.get("DI"))
+
+
+def driving_flop(net):
+    cell = nets[net].driver.cell if net is not None else None
+    return cell.name if cell is not None and cell.type == "TRELLIS_FF" else None
+
+
+grown = True
+while grown:
+    grown = False
+    for name, (clock, reset, q, stage) in list(flops.items()):
+        source = driving_flop(data_of[name])
+        if not stage and source is not None and flops[source][3] and flops[source][0] == clock:
+            flops[name] = (clock, reset, q, True)
+            grown = True
+
+# Stages of a reset synchronizer: a D input that is constant, or that is the
+# Q of such a stage on the same reset, can only assert through the reset.
+reset_stages = set()
+grown = True
+while grown:
+    grown = False
+    for name, (clock, reset, q, stage) in flops.items():
+        if name in reset_stages or reset is None or not stage:
+            continue
+        source = driving_flop(data_of[name])
+        if data_of[name] is None or (source in reset_stages and flops[source][1] == reset):
+            reset_stages.add(name)
+            grown = True
+
 fan_out_of = {}
 
 
@@ -195,7 +231,8 @@ def launch_clocks(name):
         if cell is None:
             continue
         if cell.type == "TRELLIS_FF":
-            found.add(flops[cell.name][0])
+            if cell.name not in reset_stages:
+                found.add(flops[cell.name][0])
             continue
         if cell.type in PAD_CELLS:
             found.add("<async>")

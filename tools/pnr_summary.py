@@ -64,19 +64,24 @@ def chain_reset_nets(report):
 # at the first LSR pin and nextpnr times no LSR to Q arc, so the walk below
 # follows it. A flop that samples a flop cleared this way is a finding when
 # it is clocked by the same clock as that flop, is not cleared by the same
-# reset, and the reset can assert on another clock's edge. Flops without an
-# asynchronous reset count as cleared, because their contents are only
-# read behind a flag of their reset unit. A synchronizer stage is an
-# intended endpoint.
+# reset, and the reset can assert on another clock's edge.
+#
+# Flops without an asynchronous reset count as cleared, because their
+# contents are only read behind a flag of their reset unit. So do flops
+# whose reset is taken from a cleared flop through a synchronizer, because
+# they are cleared a few clocks later. A synchronizer stage is an intended
+# endpoint. A reset is taken to assert on a flop's clock edge unless that
+# flop is a stage of a reset synchronizer, which asserts only through its
+# own reset.
 SYNC_STAGE = re.compile(r"(^|\.)chain(\[[0-9]+\])*(_TRELLIS_FF[^.]*)?$")
 
 
 def async_clear_findings(flops, fan_out, drivers):
     """flops: name -> (clock net, asynchronous reset net or None, Q net,
-    synchronizer stage). fan_out: net -> [(flop, port)] of the
-    flop input pins that it reaches through logic. drivers: net -> launch
-    clocks of the flops whose Q reaches it through logic, "<async>" for a
-    pad. Returns (root net, launch clocks, cleared flop, sampling flop)."""
+    synchronizer stage). fan_out: net -> [(flop, port)] of the flop input
+    pins that it reaches through logic. drivers: net -> launch clocks of
+    the flops whose Q reaches it through logic, "<async>" for a pad.
+    Returns (root net, launch clocks, cleared flop, sampling flop)."""
     cleared_by = {}
     for name, (_, reset, _, _) in flops.items():
         if reset is not None:
@@ -85,6 +90,8 @@ def async_clear_findings(flops, fan_out, drivers):
     findings = []
     for root in sorted(cleared_by):
         launch = set(drivers.get(root, ()))
+        if not launch:
+            continue
         cleared, seen, stack = set(), {root}, [root]
         while stack:
             net = stack.pop()
@@ -97,13 +104,27 @@ def async_clear_findings(flops, fan_out, drivers):
                     if port == "LSR" and reset is not None and reset not in seen:
                         seen.add(reset)
                         stack.append(reset)
+
+        # Resets taken from the cleared flops through synchronizers
+        later, passed = set(), set()
+        stack = [flops[name][2] for name in cleared]
+        while stack:
+            for user, port in fan_out.get(stack.pop(), ()):
+                if port == "LSR":
+                    later.add(flops[user][1])
+                elif flops[user][3] and user not in passed:
+                    passed.add(user)
+                    stack.append(flops[user][2])
+
         for name in sorted(cleared):
             clock = flops[name][0]
             if not launch - {clock}:
                 continue
             for user, port in fan_out.get(flops[name][2], ()):
                 user_clock, user_reset, _, stage = flops[user]
-                if user in cleared or user_reset is None or stage or user_clock != clock:
+                if user in cleared or user_reset is None or user_reset in later or stage:
+                    continue
+                if user_clock != clock:
                     continue
                 findings.append((root, sorted(launch), name, user))
     return findings
