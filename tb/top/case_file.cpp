@@ -230,6 +230,8 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                 s.fec = false;
             } else if (what == "never_lock" && count(2, 2)) {
                 s.never_lock = true;
+            } else if (what == "plug" && count(3, 3) && real_number(w[2], s.plug_us) && s.plug_us > 0) {
+                // Plugged into a stream that LINK_CFG.AUTO already runs
             } else if ((what == "nack" || what == "defer" || what == "mute") && count(4, 4) && number(w[2], v[0]) &&
                        v[0] > 0 && number(w[3], v[1]) && v[1] > 0) {
                 AuxFault fault;
@@ -241,7 +243,7 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                 s.faults.push_back(fault);
             } else {
                 return bad("sink takes: rate CODE, interval N, uhbr_interval N, preset N, swing A B C D, "
-                           "emphasis A B C D, tps3, tps4, no_fec, never_lock, or nack, defer or mute FIRST COUNT");
+                           "emphasis A B C D, tps3, tps4, no_fec, never_lock, plug US, or nack, defer or mute FIRST COUNT");
             }
         } else if (key == "expect" && count(4, 4) && w[1] == "link" && number(w[2], v[0]) && number(w[3], v[1]) &&
                    v[0] <= 0xFFFFFFFF && v[1] <= 0xFFFFFFFF) {
@@ -337,12 +339,25 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                     event.action = w[3] == "read" ? Action::HostRead : Action::HostPoll;
                     if (w.size() == 7)
                         event.mask = static_cast<uint32_t>(v[2]);
-                } else if (w[3] == "sched" && (w.size() == 6 || w.size() == 7) && number(w[4], v[0]) && v[0] < 2 &&
-                           host::status_from_name(w[5], &status) &&
-                           (w.size() == 6 || w[6] == "unconfirmed")) {
+                } else if (w[3] == "sched" && w.size() >= 6 && w.size() <= 8 && number(w[4], v[0]) && v[0] < 2 &&
+                           host::status_from_name(w[5], &status)) {
                     event.action = Action::HostSched;
                     event.half = static_cast<unsigned>(v[0]);
-                    event.unconfirmed = w.size() == 7;
+                    for (size_t i = 6; i < w.size(); ++i) {
+                        if (w[i] == "unconfirmed" && !event.unconfirmed) {
+                            event.unconfirmed = true;
+                            continue;
+                        }
+                        // Another list, judged by the log rules for a list loaded by the case
+                        dpm::Schedule list;
+                        std::string message;
+                        if (event.list >= 0 || !dpm::load_schedule(w[i], list, &message))
+                            return bad(message.empty() ? "sched takes one list file" : message);
+                        if (list.events.empty() || list.gen == c.schedule.gen)
+                            return bad(w[i] + ": a list loaded by the case needs events and a GEN other than the case's");
+                        event.list = static_cast<int>(c.lists.size());
+                        c.lists.push_back(list);
+                    }
                 } else if ((w[3] == "table" || w[3] == "swap") && (w.size() == 6 || (w.size() == 7 && w[3] == "table")) &&
                            number(w[4], v[0]) && v[0] < 2 && host::status_from_name(w[5], &status)) {
                     event.action = w[3] == "table" ? Action::HostTable : Action::HostSwap;
@@ -363,7 +378,7 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                         event.mask = static_cast<uint32_t>(v[2]);
                 } else {
                     return bad("at W host write ADDR VALUE STATUS, read ADDR VALUE [MASK], poll ADDR VALUE [MASK], "
-                               "sched HALF STATUS [unconfirmed], table BANK STATUS [TABLES], swap BANK STATUS, "
+                               "sched HALF STATUS [unconfirmed] [LIST], table BANK STATUS [TABLES], swap BANK STATUS, "
                                "banks WORD0 [MASK] or banks_poll WORD0 [MASK]");
                 }
                 event.addr = static_cast<uint32_t>(v[0]);
@@ -384,6 +399,11 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                 event.action = Action::SinkUnplug;
                 if (!explicit_after)
                     event.after = After::Resume;
+            } else if (w[2] == "counters" && w.size() == 3 && event.stopped) {
+                // Counters during a stop, judged against the log records before its GAP
+                if (!c.log)
+                    return bad("at W stopped counters needs host log first");
+                event.action = Action::StopCounters;
             } else if (w[2] == "stall" && w.size() == 4 && real_number(w[3], event.length)) {
                 event.action = Action::Stall;
             } else if ((w[2] == "write" || w[2] == "read") && (w.size() == 5 || w.size() == 6) &&
@@ -407,8 +427,9 @@ bool load_case(const std::string &path, Case &out, std::string *error)
                            "read ADDR VALUE [MASK], phy link up|down, sink irq [lost] or sink unplug US, then "
                            "continue, realign, restart, resume or fresh");
             }
-            if (event.stopped && event.action != Action::Write && event.action != Action::Read)
-                return bad("only write and read wait for a stopped link");
+            if (event.stopped && event.action != Action::Write && event.action != Action::Read &&
+                event.action != Action::StopCounters)
+                return bad("only write, read and counters wait for a stopped link");
             c.events.push_back(event);
         } else {
             return bad("cannot read '" + text + "'");

@@ -39,6 +39,8 @@ constexpr double kOscHz = 25e6;
 constexpr double kBoardResetPs = 2e6;
 constexpr double kStoppedPollPs = 1000.0;
 
+constexpr unsigned kLinkAlign = 1;          // link_state_t
+constexpr unsigned kLinkStream = 6;
 constexpr uint32_t kRegId = 0x000;
 constexpr uint32_t kRegStatus = 0x001;
 constexpr uint32_t kRegLinkCfg = 0x002;
@@ -66,6 +68,7 @@ constexpr unsigned kBringUpCycles = 25000;   // ctrl cycles, 500 us
 constexpr uint64_t kQuietWords = 64;
 constexpr uint64_t kStallLimit = 30000;      // ctrl cycles, 600 us
 constexpr unsigned kForceStall = 4;
+constexpr unsigned kStopLeadWords = 64;      // stop position ahead of the card's last word
 constexpr uint64_t kSinkSettleWords = 4000;  // after a training, until the firmware has reported it
 
 // Ethernet host
@@ -243,9 +246,12 @@ struct Runner {
     uint64_t resume_points = 0;
     bool resume_found = false;
     bool run_start = false;
+    bool streamed = false;              // the link reached STREAM since the core start
+    bool fresh_first = false;           // next checkpoint is the first of a fresh stream
     uint64_t restart_checkpoint = 0;
     uint64_t stops = 0;
     uint64_t seek_cycles = 0;           // clk_sram cycles of prefetch seeks checked
+    std::array<uint64_t, 2> path_changes{};   // changes of each side of the schedule path reset
     uint64_t marker_cycles = 0;         // core cycles of the marker delay checked
     uint64_t marker_misses = 0;
     bool seek_probe = false;
@@ -253,6 +259,7 @@ struct Runner {
     // Log across card clock stops
     struct StopLog {
         uint64_t received = 0;                     // words the card had received
+        uint64_t last_position = 0;                // lane position of the last of them
         uint64_t segment = 0;                      // index of the segment after the stop
         unsigned old_rate = 1;                     // LINK_CFG.RATE before and after
         unsigned new_rate = 1;
@@ -263,6 +270,10 @@ struct Runner {
         dpm::FetchKey key;
         uint64_t origin = 0;                       // lane position of the run's stream start
         std::vector<dpm::EventRecord> records;     // model records of the run that stopped
+        bool run_cleared = false;                  // the case had cleared RUN before the stop
+        bool empty_half = false;                   // RUN then played a half with no event
+        unsigned half = 0;                         // half that RUN played, and its generation
+        unsigned gen = 0;
         bool has_point = false;                    // the resume model stopped with the design
         dpm::ResumePoint point;                    // its choice and the records the stop logged
     };
@@ -279,11 +290,37 @@ struct Runner {
     uint64_t resume_records = 0;
     std::vector<double> stream_start_us;           // first stream word of each segment at the card
 
+    // CONFIRM0 to APPLIED3 read while the card clock was stopped
+    struct StopCounts {
+        size_t stop = 0;                           // index of the stop, 0 for the first
+        double time_us = 0;
+        std::array<uint32_t, 8> values{};
+        unsigned answered = 0;
+        bool late = false;                         // answered after the card clock returned
+    };
+    std::vector<StopCounts> stop_counts;
+
     // Register accesses that wait for a stopped link, and the card rate after a stop
     std::vector<tb::CaseEvent> deferred;
     int next_rate = -1;
     bool rearm_pending = false;
     bool rearm_saw_down = false;
+
+    // Schedule registers as the case leaves them. Once the case clears RUN
+    // the model's list and keys no longer describe the prefetch.
+    bool run_cleared = false;
+    unsigned run_half = 0;
+    std::array<uint32_t, 2> half_count{};
+    std::array<uint32_t, 2> half_gen{};
+
+    // Lists that the case loads into a half under a generation of their
+    // own, and the EVENT records of each, by lane in arrival order
+    struct ListLoad {
+        unsigned half = 0;
+        int list = 0;
+        std::array<std::vector<host::Record>, 4> records;
+    };
+    std::vector<ListLoad> list_loads;
 
     // Switch to a half loaded while the other runs
     bool switch_seen = false;
@@ -397,6 +434,7 @@ extern "C" int tb_card_quarter(double now, svBit *level, double *quarter, double
         r.card_restart_ps = now + r.stop_length_us * 1e6;
         Runner::StopLog stop;
         stop.received = r.check->words();
+        stop.last_position = r.check->word_position(stop.received ? stop.received - 1 : 0);
         stop.segment = r.check->segments();
         stop.old_rate = r.rate_code;
         stop.origin = r.check->origin();
@@ -748,23 +786,24 @@ uint64_t confirmed_events(unsigned half)
 
 // SCHED_WRITE of the case's list into one half, in requests of up to 121
 // events. A refused write sends its first request only.
-void queue_sched_write(unsigned half, uint8_t status, bool unconfirmed)
+void queue_sched_write(unsigned half, uint8_t status, bool unconfirmed, int list = -1)
 {
     Runner &r = *runner;
-    size_t events = r.schedule_words.size() / 2;
+    auto words = std::make_shared<std::vector<uint64_t>>(list < 0 ? r.schedule_words
+                                                                   : dpm::schedule_words(r.c.lists[list]));
+    size_t events = words->size() / 2;
     std::vector<RegOp> ops;
     for (size_t first = 0; first < events; first += host::kMaxEvents) {
         size_t count = std::min<size_t>(host::kMaxEvents, events - first);
         uint32_t event = static_cast<uint32_t>(half * kHalfEvents + first);
-        host::Request request = make_request(host::SCHED_WRITE, event, host::sched_payload(r.schedule_words, first, count));
+        host::Request request = make_request(host::SCHED_WRITE, event, host::sched_payload(*words, first, count));
         RegOp op;
-        op.send = [request, status, unconfirmed, half, event, first, count]() {
+        op.send = [request, status, unconfirmed, half, event, first, count, words]() {
             Runner &run = *runner;
             uint16_t seq = run.next_seq++;
             if (status == host::OK)
                 for (size_t i = 0; i < 2 * count; ++i)
-                    run.sram_expected.push_back({2 * event + static_cast<uint32_t>(i),
-                                                 run.schedule_words[2 * first + i], seq});
+                    run.sram_expected.push_back({2 * event + static_cast<uint32_t>(i), (*words)[2 * first + i], seq});
             host::Expect e = expect_status(status);
             e.expect = static_cast<uint16_t>(seq + 1);
             double sent_us = now_us();
@@ -1230,6 +1269,16 @@ void event_record(const host::Record &record, double received_us)
     unsigned lane = record.bits(121, 120);
     uint64_t index = record.bits(90, 72);
     uint64_t position = record.wide(62, 15);
+    for (Runner::ListLoad &load : r.list_loads)
+        if (record.bits(71, 71) == load.half && record.bits(70, 63) == r.c.lists[load.list].gen) {
+            check_record_time(record, received_us);
+            load.records[lane].push_back(record);
+            if (r.verbose)
+                std::printf("list record lane %u index %llu position %llu status %u at %.1f us\n", lane,
+                            static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
+                            record.bits(124, 122), received_us);
+            return;
+        }
     bool current = false;
     const dpm::EventRecord *match = model_record(lane, index, position, &current);
     r.event_bits[{lane, index, position}] = record;
@@ -1289,19 +1338,28 @@ void check_stop_resume(size_t stop_index, const host::Record &record)
         return;
     }
     const Runner::StopLog &stop = r.stop_logs[stop_index];
-    bool key_ok = !stop.has_key || (record.wide(122, 91) == stop.key.iteration && record.bits(90, 72) == stop.key.index);
+    uint64_t iteration = record.wide(122, 91);
+    uint64_t index = record.bits(90, 72);
+    bool key_ok = !stop.has_key || (iteration == stop.key.iteration && index == stop.key.index);
+    // A half with no event leaves the checkpoint without a key
+    bool no_key = stop.run_cleared && stop.empty_half;
+    if (no_key)
+        key_ok = iteration == 0 && index == 0;
     if (record.bits(124, 123) != stop.new_rate || record.wide(62, 15) != stop.checkpoint || !key_ok ||
-        record.bits(71, 71) != 0 || record.bits(70, 63) != r.c.schedule.gen) {
-        char text[240];
-        std::snprintf(text, sizeof text, "log: RESUME record %s, expected rate %u, restart position %llu, key %s "
-                      "and generation %u", record.hex().c_str(), stop.new_rate,
-                      static_cast<unsigned long long>(stop.checkpoint),
-                      stop.has_key ? (std::to_string(stop.key.iteration) + "/" + std::to_string(stop.key.index)).c_str()
-                                   : "any",
-                      r.c.schedule.gen);
+        record.bits(71, 71) != stop.half || record.bits(70, 63) != stop.gen) {
+        std::string key = no_key ? "0/0 (half " + std::to_string(stop.half) + " is empty, so the checkpoint holds no key)"
+                        : stop.has_key ? std::to_string(stop.key.iteration) + "/" + std::to_string(stop.key.index)
+                                       : std::string("any");
+        char text[320];
+        std::snprintf(text, sizeof text, "log: RESUME record %s (ITERATION %llu, INDEX %llu, HALF %u), expected rate "
+                      "%u, restart position %llu, key %s, half %u and generation %u", record.hex().c_str(),
+                      static_cast<unsigned long long>(iteration), static_cast<unsigned long long>(index),
+                      record.bits(71, 71), stop.new_rate, static_cast<unsigned long long>(stop.checkpoint),
+                      key.c_str(), stop.half, stop.gen);
         r.fail(text);
     }
-    if (!stop.has_point)
+    // The resume model plays the case's list from half 0
+    if (!stop.has_point || stop.run_cleared)
         return;
     std::array<uint8_t, 16> bytes = dpm::resume_record(stop.point, stop.new_rate, 0, r.c.schedule.gen);
     host::Record expected;
@@ -1687,6 +1745,25 @@ void host_pump(double now, bool rx_released, bool tx_released)
         start_register_op(r.current);
 }
 
+// SCHED_CTRL, SCHED_COUNTn and SCHED_GENn as written by the runner or the case
+void note_schedule_write(uint32_t addr, uint32_t value)
+{
+    Runner &r = *runner;
+    if (addr == kRegSchedCtrl) {
+        if (!(value & 1u)) {
+            r.run_cleared = true;
+            if (r.check)
+                r.check->marks_unknown();
+        } else if (r.run_cleared) {
+            r.run_half = value >> 2 & 1u;
+        }
+    } else if (addr == kRegSchedCount0 || addr == kRegSchedGen0 + 1) {
+        r.half_count[addr == kRegSchedGen0 + 1] = value & 0xFFFFF;
+    } else if (addr == kRegSchedGen0 || addr == kRegSchedGen0 + 4) {
+        r.half_gen[addr == kRegSchedGen0 + 4] = value & 0xFF;
+    }
+}
+
 void configure()
 {
     const tb::Case &c = runner->c;
@@ -1696,7 +1773,7 @@ void configure()
         const char *name;
     };
     std::vector<Write> writes = {
-        {kRegLinkCfg, (c.uhbr ? 2u : c.rbr ? 0u : 1u) | (config.fec ? 4u : 0u) | (c.sink ? 0u : 8u), 0xF, "LINK_CFG"},
+        {kRegLinkCfg, (c.uhbr ? 2u : c.rbr ? 0u : 1u) | (config.fec ? 4u : 0u) | (c.sink && c.sink_settings.plug_us == 0 ? 0u : 8u), 0xF, "LINK_CFG"},
         {kRegAlignLen, config.align_len, 0xFFFF, "ALIGN_LEN"},
         {kRegTps1Len, config.tps1_len, 0xFFFF, "TPS1_LEN"},
         {kRegTps2Len, config.tps2_len, 0xFFFF, "TPS2_LEN"},
@@ -1731,6 +1808,12 @@ void configure()
     }
     if (!s.events.empty())
         writes.push_back({kRegSchedCtrl, 1u | c.first_half << 2, 0x5, "SCHED_CTRL"});
+    Runner &run = *runner;
+    run.run_cleared = false;
+    run.run_half = c.first_half;
+    run.half_count = {};
+    for (const Write &w : writes)
+        note_schedule_write(w.addr, w.data);
 
     // Over Ethernet the schedule goes into the SRAM ahead of RUN, and the log
     // stream is started first so that it carries every record
@@ -1792,11 +1875,179 @@ void final_reads()
     }
 }
 
+// ============================================================================
+// Counters during a stop
+// ============================================================================
+// The copies in clk_ctrl hold the totals of the stopped run until the gear
+// side restarts, so once the stop is drained they must equal the EVENT
+// records of each lane between the previous GAP record and this stop's.
+void queue_stop_counts()
+{
+    Runner &r = *runner;
+    size_t slot = r.stop_counts.size();
+    Runner::StopCounts counts;
+    counts.stop = r.stops ? r.stops - 1 : 0;
+    counts.time_us = now_us();
+    r.stop_counts.push_back(counts);
+    for (unsigned i = 0; i < 8; ++i)
+        queue_read(i < 4 ? kRegConfirm0 + i : kRegApplied0 + (i - 4), [slot, i](uint32_t value) {
+            Runner::StopCounts &entry = runner->stop_counts[slot];
+            entry.values[i] = value;
+            ++entry.answered;
+            entry.late = entry.late || runner->card_running;
+        });
+}
+
+void check_stop_counts()
+{
+    Runner &r = *runner;
+    for (const Runner::StopCounts &counts : r.stop_counts) {
+        char name[64];
+        std::snprintf(name, sizeof name, "stop %zu (read at %.1f us)", counts.stop + 1, counts.time_us);
+        if (counts.answered < 8) {
+            r.fail(std::string("counters of ") + name + ": " + std::to_string(counts.answered) + " of 8 reads answered");
+            continue;
+        }
+        if (counts.late)
+            r.fail(std::string("counters of ") + name + ": read after the card clock returned");
+        if (counts.stop >= r.gap_logs.size()) {
+            r.fail(std::string("counters of ") + name + ": the stop has no GAP record to count against");
+            continue;
+        }
+        uint64_t from = counts.stop ? r.gap_logs[counts.stop - 1].order : 0;
+        uint64_t to = r.gap_logs[counts.stop].order;
+        std::array<uint32_t, 8> records{};
+        for (const auto &entry : r.event_order) {
+            if (entry.second <= from || entry.second >= to)
+                continue;
+            unsigned lane = static_cast<unsigned>(entry.first[0]);
+            unsigned status = r.event_bits[entry.first].bits(124, 122);
+            if (status == dpm::APPLIED || status == dpm::NO_SYMBOL)
+                ++records[lane];
+            if (status == dpm::APPLIED)
+                ++records[4 + lane];
+        }
+        for (unsigned i = 0; i < 8; ++i)
+            if (counts.values[i] != records[i]) {
+                char text[192];
+                std::snprintf(text, sizeof text, "%s%u during %s: expected %u, the %s EVENT records of lane %u "
+                              "before its GAP record, got %u", i < 4 ? "CONFIRM" : "APPLIED", i % 4, name,
+                              records[i], i < 4 ? "APPLIED and NO_SYMBOL" : "APPLIED", i % 4, counts.values[i]);
+                r.fail(text);
+            }
+        char text[160];
+        std::snprintf(text, sizeof text, "counters during %s: CONFIRM %u %u %u %u, APPLIED %u %u %u %u", name,
+                      counts.values[0], counts.values[1], counts.values[2], counts.values[3], counts.values[4],
+                      counts.values[5], counts.values[6], counts.values[7]);
+        r.notes.push_back(text);
+    }
+}
+
+// ============================================================================
+// Lists loaded by the case
+// ============================================================================
+// Every play of such a list, from the first event of its first iteration,
+// must be logged once, APPLIED, NO_SYMBOL or LATE, at position
+// B + k PERIOD + POS with one activation position B for every lane, and
+// the records of a lane must follow its plays without a gap. Every play up
+// to the last word compared before the counter reads must be logged.
+size_t judge_lists(uint64_t last_word, bool report)
+{
+    Runner &r = *runner;
+    size_t missing = 0;
+    const dpm::LinkConfig &config = r.c.config;
+    uint64_t stream = 4ull * (config.align_len + config.tps1_len + config.tps2_len);
+    uint64_t reached = r.check->origin() + 4 * (last_word + config.align_len) - std::min<uint64_t>(stream, 4 * (last_word + config.align_len));
+    for (const Runner::ListLoad &load : r.list_loads) {
+        const dpm::Schedule &list = r.c.lists[load.list];
+        std::string name = "list of generation " + std::to_string(list.gen) + " in half " + std::to_string(load.half);
+
+        // Activation position from the earliest record of any lane
+        bool any = false;
+        uint64_t base = 0;
+        for (unsigned lane = 0; lane < 4; ++lane)
+            for (const host::Record &record : load.records[lane]) {
+                uint64_t index = record.bits(90, 72);
+                uint64_t position = record.wide(62, 15);
+                if (index >= list.events.size() || position < list.events[index].pos)
+                    continue;
+                uint64_t start = position - list.events[index].pos;
+                start -= start % list.period;
+                if (!any || start < base)
+                    base = start;
+                any = true;
+            }
+        if (!any) {
+            ++missing;
+            if (report)
+                r.fail("log: no EVENT record of the " + name);
+            continue;
+        }
+
+        uint64_t logged = 0;
+        for (unsigned lane = 0; lane < 4; ++lane) {
+            std::vector<size_t> indices;
+            for (size_t i = 0; i < list.events.size(); ++i)
+                if (list.events[i].lane == lane)
+                    indices.push_back(i);
+            const std::vector<host::Record> &records = load.records[lane];
+            size_t next = 0;
+            for (uint64_t play = 0; !indices.empty(); ++play) {
+                const dpm::Event &event = list.events[indices[play % indices.size()]];
+                uint64_t index = indices[play % indices.size()];
+                uint64_t position = base + play / indices.size() * list.period + event.pos;
+                if (next >= records.size()) {
+                    if (position + config.skew[lane] + 64 < reached && !report)
+                        ++missing;
+                    if (position + config.skew[lane] + 64 < reached && report) {
+                        char text[200];
+                        std::snprintf(text, sizeof text, "log: %s: no record of lane %u index %llu at position %llu "
+                                      "(iteration %llu from %llu), which the stream has passed", name.c_str(), lane,
+                                      static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
+                                      static_cast<unsigned long long>(play / indices.size()),
+                                      static_cast<unsigned long long>(base));
+                        r.fail(text);
+                    }
+                    break;
+                }
+                const host::Record &record = records[next++];
+                unsigned status = record.bits(124, 122);
+                bool fields = record.bits(119, 117) == event.point && record.bits(116, 107) == event.mask &&
+                              record.bits(106, 91) == event.tag;
+                if (record.bits(90, 72) != index || record.wide(62, 15) != position || !fields ||
+                    (status != dpm::APPLIED && status != dpm::NO_SYMBOL && status != dpm::LATE)) {
+                    if (!report)
+                        break;
+                    char text[240];
+                    std::snprintf(text, sizeof text, "log: %s: lane %u record %s (index %u, position %llu, status %u), "
+                                  "expected the play of index %llu at position %llu (iteration %llu from %llu)",
+                                  name.c_str(), lane, record.hex().c_str(), record.bits(90, 72),
+                                  static_cast<unsigned long long>(record.wide(62, 15)), status,
+                                  static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
+                                  static_cast<unsigned long long>(play / indices.size()),
+                                  static_cast<unsigned long long>(base));
+                    r.fail(text);
+                    break;
+                }
+                ++logged;
+            }
+        }
+        if (report)
+            r.notes.push_back("log: " + name + " activated at position " + std::to_string(base) + ", " +
+                              std::to_string(logged) + " plays logged in order");
+    }
+    return missing;
+}
+
 void check_counters(uint64_t from_word, uint64_t to_word)
 {
     Runner &r = *runner;
     if (!r.check->modelled()) {
         r.notes.push_back("counters not checked, the last segment has no model");
+        return;
+    }
+    if (r.check->left()) {
+        r.notes.push_back("counters not checked, the case loaded a list that the model does not play");
         return;
     }
     uint64_t quiet = r.c.ethernet ? kHostQuietWords : kQuietWords;
@@ -1888,12 +2139,15 @@ void start_case_event(const tb::CaseEvent &event)
     case tb::Action::Read:
         if (event.stopped)
             r.deferred.push_back(event);
-        else if (event.action == tb::Action::Write)
+        else if (event.action == tb::Action::Write) {
+            note_schedule_write(event.addr, event.value);
             queue_write(event.addr, event.value);
+        }
         else
             expect_read(event.addr, event.value, event.mask, "read by the case");
         return;
     case tb::Action::HostWrite:
+        note_schedule_write(event.addr, event.value);
         queue_op(request_op(make_request(host::REG_WRITE, event.addr, {event.value}), expect_status(event.status)));
         return;
     case tb::Action::HostRead: {
@@ -1913,7 +2167,16 @@ void start_case_event(const tb::CaseEvent &event)
         queue_poll(event.addr, event.value, event.mask, now_us());
         return;
     case tb::Action::HostSched:
-        queue_sched_write(event.half, event.status, event.unconfirmed);
+        // The model plays the case's list only, so the stream is not compared
+        // once the case loads another
+        if (event.list >= 0 && event.status == host::OK) {
+            r.check->leave_model(r.check->words());
+            Runner::ListLoad load;
+            load.half = event.half;
+            load.list = event.list;
+            r.list_loads.push_back(load);
+        }
+        queue_sched_write(event.half, event.status, event.unconfirmed, event.list);
         return;
     case tb::Action::HostTable:
         queue_table_write(event.half, event.status, event.table_set);
@@ -1935,6 +2198,9 @@ void start_case_event(const tb::CaseEvent &event)
             ++r.stops;
         r.sink->irq(now_us() * 1e6, event.drop);
         break;
+    case tb::Action::StopCounters:
+        r.deferred.push_back(event);
+        return;
     case tb::Action::SinkUnplug:
         if (event.after == tb::After::Resume)
             ++r.stops;
@@ -1966,17 +2232,43 @@ extern "C" void tb_swap_taken(unsigned int frame, svBit bank)
                       std::to_string(frame));
 }
 
+// Each side of the schedule path reset changes at an edge of its own clock
+// or together with its domain's reset
+extern "C" void tb_path_reset(unsigned int side, svBit level, svBit at_edge, svBit domain_reset, double now)
+{
+    Runner &r = *runner;
+    ++r.path_changes[side & 1];
+    if (at_edge || domain_reset)
+        return;
+    const char *clock = side ? "clk_sram" : "clk_core";
+    char text[200];
+    std::snprintf(text, sizeof text, "schedule path reset, %s side: %s at %.3f ns, not caused by a %s edge and "
+                  "with %s released", clock, level ? "released" : "asserted", now * 1e-3, clock,
+                  side ? "rst_sram_n" : "rst_core_n");
+    r.fail(text);
+}
+
 // Core cycles in IDLE after a core reset release, which the 128b/132b lane
 // counts from
+static void fresh_checkpoints();
+
 extern "C" void tb_core_start(unsigned int idle_cycles)
 {
     Runner &r = *runner;
     if (r.check)
         r.check->core_started(idle_cycles);
 
-    // The ring is kept through a resume only. A resumed run gets a model
-    // restarted at the same resume point, because its lanes drop the events
-    // that they logged before the stop, and its checkpoint keys skip them.
+    r.streamed = false;
+    fresh_checkpoints();
+}
+
+// The ring is kept through a resume only. A resumed run gets a model
+// restarted at the same resume point, because its lanes drop the events
+// that they logged before the stop, and its checkpoint keys skip them.
+static void fresh_checkpoints()
+{
+    Runner &r = *runner;
+    r.fresh_first = !r.resume_found && !r.c.uhbr;
     if (!r.resume_found)
         r.ring.clear();
     r.run_start = true;
@@ -2100,6 +2392,14 @@ extern "C" void tb_checkpoint(long long position, unsigned int frame, unsigned i
     }
     r.ring.push_back(entry);
 
+    // A fresh stream starts at lane position 0
+    if (r.fresh_first && entry.position != 0) {
+        std::snprintf(text, sizeof text, "checkpoint at position %llu is the first of a fresh stream, which starts "
+                      "at lane position 0", static_cast<unsigned long long>(entry.position));
+        r.fail(text);
+    }
+    r.fresh_first = false;
+
     // The LFSR and SYNC phase of a 128b/132b checkpoint do not reach the
     // testbench, so the fields that both codings hold are compared
     dpm::Checkpoint uhbr_point;
@@ -2127,7 +2427,7 @@ extern "C" void tb_checkpoint(long long position, unsigned int frame, unsigned i
     // with a clock stop keep to, so only they compare the keys
     bool stopping = std::any_of(r.c.events.begin(), r.c.events.end(),
                                 [](const tb::CaseEvent &event) { return event.action == tb::Action::ClockStop; });
-    bool keys_differ = stopping && (entry.has_key != model->has_key || (entry.has_key && !(entry.key == model->key)));
+    bool keys_differ = stopping && !r.run_cleared && (entry.has_key != model->has_key || (entry.has_key && !(entry.key == model->key)));
     if (s.frame != frame || s.line != line || s.slot != slot || s.blanking_starts % 512 != bs_count || keys_differ) {
         std::snprintf(text, sizeof text,
                       "checkpoint at position %llu: frame %u line %u slot %u BS %u key %s, model frame %llu "
@@ -2222,6 +2522,17 @@ extern "C" void tb_resume_point(svBit found, svBit from_event, long long positio
     if (!from_event && resume != stop)
         r.fail("resume point R " + std::to_string(resume) + " without an unconfirmed event, stop position " +
                std::to_string(stop));
+
+    // STOP_POS is the assembly's last word, which runs ahead of the card by
+    // the lane pipeline, the gearbox FIFO and the words lost at the stop
+    if (!r.stop_logs.empty() && !r.stop_logs.back().reported && r.stop_logs.back().received &&
+        (stop < r.stop_logs.back().last_position || stop > r.stop_logs.back().last_position + 4 * kStopLeadWords)) {
+        std::snprintf(text, sizeof text, "stop %zu: stop position %llu, the card's last word carried position %llu, "
+                      "so it must lie from there to %u words beyond", r.stop_logs.size(),
+                      static_cast<unsigned long long>(stop),
+                      static_cast<unsigned long long>(r.stop_logs.back().last_position), kStopLeadWords);
+        r.fail(text);
+    }
     if (r.c.uhbr) {
         std::snprintf(text, sizeof text, "resume point %llu: R %llu (%s), checkpoint %llu, stop position %llu",
                       static_cast<unsigned long long>(r.resume_points), static_cast<unsigned long long>(resume),
@@ -2293,6 +2604,10 @@ extern "C" void tb_resume_point(svBit found, svBit from_event, long long positio
             log.has_key = latest->has_key;
             log.key = latest->key;
         }
+        log.run_cleared = r.run_cleared;
+        log.empty_half = r.half_count[r.run_half] == 0;
+        log.half = r.run_cleared ? r.run_half : 0;
+        log.gen = r.run_cleared ? r.half_gen[r.run_half] : r.c.schedule.gen;
     }
     std::snprintf(text, sizeof text, "resume point %llu: R %llu (%s), checkpoint %llu, stop position %llu, %llu words seen",
                   static_cast<unsigned long long>(r.resume_points), static_cast<unsigned long long>(resume),
@@ -2590,8 +2905,11 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
             for (const tb::CaseEvent &event : r.deferred) {
                 if (event.action == tb::Action::Write && event.addr == kRegLinkCfg)
                     r.rate_code = event.value & 3;
-                if (event.action == tb::Action::Write)
+                if (event.action == tb::Action::Write) {
+                    note_schedule_write(event.addr, event.value);
                     queue_write(event.addr, event.value);
+                } else if (event.action == tb::Action::StopCounters)
+                    queue_stop_counts();
                 else
                     expect_read(event.addr, event.value, event.mask, "read by the case with the link down");
             }
@@ -2635,7 +2953,8 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
         // Every record confirmed before the counter reads must reach the host
         if (r.drain_start_us == 0)
             r.drain_start_us = now_us();
-        if (!r.active && r.queue.empty() && missing_records(r.final_word).size() <= r.lost) {
+        if (!r.active && r.queue.empty() && missing_records(r.final_word).size() <= r.lost &&
+            judge_lists(r.final_word, false) == 0) {
             queue_op(request_op(make_request(host::LOG_STOP), expect_status(host::OK), [](const host::Response &) {
                 runner->stage = Stage::Done;
             }));
@@ -2683,10 +3002,22 @@ extern "C" void tb_sink_pins(double now, svBit *aux, svBit *hpd, double *hold)
     *hold = wait;
 }
 
+// A LINK_CMD pause returns a running link to ALIGN without a core reset.
+// The stream after it starts afresh, so the link is compared with a fresh
+// model and the checkpoints start again at position 0.
 extern "C" void tb_link_state(unsigned int cycle, unsigned int state)
 {
-    if (runner->check)
-        runner->check->state_change(cycle, state);
+    Runner &r = *runner;
+    bool pause = state == kLinkAlign && r.streamed;
+    r.streamed = state == kLinkStream || (r.streamed && !pause);
+    if (pause && r.c.sink_settings.plug_us > 0 && r.check && r.check->expected() == tb::After::Continue) {
+        r.check->expect(tb::After::Restart);
+        r.resume_found = false;
+        fresh_checkpoints();
+        r.notes.push_back("LINK_CMD pause of the running stream at core cycle " + std::to_string(cycle));
+    }
+    if (r.check)
+        r.check->state_change(cycle, state);
 }
 
 // ============================================================================
@@ -2996,6 +3327,8 @@ int main(int argc, char **argv)
             if (!r.gap_seen)
                 r.fail("log: no GAP record of the control reset");
             check_stop_logs();
+            check_stop_counts();
+            judge_lists(r.final_word, true);
 
             // Every training record of every run, once
             std::vector<dpm::EventRecord> training = r.stop_training;
@@ -3106,6 +3439,11 @@ int main(int argc, char **argv)
         r.fail("no core cycle was seen, so the resume marker delay was not checked");
     if (r.seek_cycles)
         r.notes.push_back("restart key held over " + std::to_string(r.seek_cycles) + " clk_sram cycles of prefetch seeks");
+    if (r.seek_probe && !r.c.schedule.events.empty() && (r.path_changes[0] == 0 || r.path_changes[1] == 0))
+        r.fail("no change of the schedule path reset was seen on both sides, so its timing was not checked");
+    if (r.path_changes[0] || r.path_changes[1])
+        r.notes.push_back("schedule path reset changed " + std::to_string(r.path_changes[0]) + " times in clk_core and " +
+                          std::to_string(r.path_changes[1]) + " times in clk_sram, each checked");
     if (r.stops && r.resume_points < r.stops)
         r.fail(std::to_string(r.stops) + " clock stops, " + std::to_string(r.resume_points) + " resume points");
     if (r.c.disparity_change && r.resume_points == 0)
@@ -3114,6 +3452,10 @@ int main(int argc, char **argv)
         r.fail(std::to_string(r.deferred.size()) + " register accesses waited for a stopped link that never came");
     if (r.checkpoints_compared)
         r.notes.push_back(std::to_string(r.checkpoints_compared) + " checkpoints compared with the model");
+    if (r.check->left())
+        r.notes.push_back(std::to_string(r.check->left_words()) + " words from word " +
+                          std::to_string(r.check->left_from()) + " not compared, the case loaded a list "
+                          "that the model does not play");
     for (const std::string &text : r.notes)
         std::printf("note: %s\n", text.c_str());
     if (r.c.ethernet)
