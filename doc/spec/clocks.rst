@@ -114,9 +114,8 @@ Clock crossings
 
 Every signal that leaves its clock domain is listed in the following table.
 A cdc_fifo uses Gray pointers with a two-flop synchronizer and resets as one
-unit. A reset of either side is carried to the other by handshake, both
-pointers return to zero together, and wr_ready and rd_valid are low until
-both sides are out of reset and the handshake has completed.
+unit (section *Unit resets*), and wr_ready and rd_valid are low until both
+sides are out of reset and the handshake has completed.
 
 =========== =========== ================================== ============================== =====================================================
 From        To          Signals                            Mechanism                      Bound
@@ -143,8 +142,12 @@ clk_eth_rx  clk_eth_tx  received frames, four slots        dual-clock EBR, a slo
 clk_eth_rx  clk_eth_tx  slot committed, one toggle bit     sync_bits, 2 stages            commits are at least a minimum frame apart
                         per slot
 clk_eth_tx  clk_eth_rx  slot read, one toggle bit per slot sync_bits, 2 stages            a slot shows free within 3 RXC cycles
-clk_ctrl    clk_eth_tx  reset of the log frame buffer      reset_sync                     asserted with rst_ctrl_n only
-clk_eth_tx  clk_ctrl    host register requests and         req/ack handshake, two-flop    one access in flight, at most 12 clk_ctrl cycles
+clk_ctrl    clk_eth_tx  reset of the log frame buffer and  sync_bits, 3 stages, no reset  asserted on a clk_eth_tx edge within 4 cycles of
+                        of the log FIFO read pointers      of their own                   rst_ctrl_n, released 3 cycles after it
+clk_eth_tx  clk_eth_rx  reset of the receive pipeline      sync_bits, 3 stages, reset by  asserted on an RXC edge within 4 cycles of
+                                                           rst_eth_rx_n                   rst_eth_tx_n
+clk_eth_tx  clk_eth_rx  reset of the slot toggles          reset_sync                     asserted with rst_eth_tx_n
+clk_eth_tx  clk_ctrl    host register requests and         req/ack handshake, three-flop  one access in flight, at most 12 clk_ctrl cycles
                         replies                            synchronizers                  per access
 clk_eth_tx  clk_core    table writes                       dual-clock EBR, no             the written bank is never the bank the core reads
                                                            synchronization                (section *Table Banks*)
@@ -165,6 +168,14 @@ clk_ctrl    clk_sram    schedule registers, run and switch handshake_sync       
                         requests                                                          restart
 clk_sram    clk_ctrl    switch taken, with its activation  handshake_sync                 at most 1 us
                         and start position
+clk_sram    clk_core,   schedule path unit reset: the      joint_reset, sync_bits, 2      each side enters reset within 4 of its own cycles
+            and back    hold of each side, and its copy    stages each way                of the other side's hold, and leaves after the other
+                        back                                                              side has entered
+one side    the other   unit reset of every other          joint_reset, sync_bits, 2      as for the schedule path
+                        two-clock unit: FIFOs, pulse_sync, stages each way
+                        handshake_sync, schedule
+                        registers, host register
+                        handshake
 clk_sram    clk_ctrl    events fetched from each half,     sync_bits, 2 stages, and       a fetch shows within 4 clk_ctrl cycles, and the
                         two 20-bit Gray counts, and the    4 stages for the flag          flag falls after the last count has arrived
                         prefetch running flag
@@ -271,3 +282,38 @@ rst_eth_rx_n            power-on, PHY reset       Frames in progress are dropped
 After a reset is released, a port accepts a transfer in the first cycle in
 which its wr_ready is high. The register file acknowledges a request made in
 the first clk_ctrl cycle after rst_ctrl_n is released.
+
+Unit resets
+-----------
+
+A unit whose logic spans two clocks (a crossing FIFO, a pulse_sync or
+handshake_sync, the schedule register and host register handshakes, and
+the schedule path from the prefetch to the lane queues) has one reset for
+each side, made by joint_reset. Each side's unit reset asserts and releases
+on an edge of its own clock, or asserts at once with that side's domain
+reset, so no flop outside the unit sees a unit flop cleared in the middle of
+a cycle by another clock. The schedule path reset is started on the
+clk_sram side by RUN cleared, and on either side by its domain reset.
+
+A side that starts a unit reset holds it until the other side has copied
+the hold back through a synchronizer. The other side enters reset on its
+own clock edge within 4 of its cycles of the hold and leaves only after it
+has seen the hold drop. Both sides are therefore in reset together in every
+unit reset, and neither leaves before the other has entered. Until the
+later side enters reset, it can still pass words that crossed before the
+reset, and its ports are closed within 5 of its own cycles of the reset. It
+takes no toggle from a side that it sees in reset, and its toggle
+synchronizers are one stage longer than those of the hold, so a toggle
+cleared by the reset never shows first.
+
+A unit in one clock that is reset from another domain (the log frame
+buffer and the log FIFO read pointers in clk_eth_tx, and the receive
+pipeline in clk_eth_rx) takes that reset through a synchronizer, so it too
+enters reset on its own clock edge.
+
+The routed crossing check follows every asynchronous reset through the
+flops it clears and through the reset nets that they drive in turn. A flop
+outside that set that samples one of them in its own clock fails the check
+when the reset can assert on another clock's edge. Flops without an
+asynchronous reset, flops whose reset is taken from a cleared flop through
+a synchronizer, and synchronizer stages are not counted.

@@ -79,7 +79,7 @@ unit (`runs/ooc-*.md`).
 |---|---|
 | Every clock on the committed seed and three others | seeds 1 to 4: clk_core 69.5 to 86.8 MHz (67.5), clk_gear 138.2 to 156.8 (135), clk_sram 112.2 to 127.2 (100), clk_eth_tx 132.7 to 141.2 (125), clk_eth_rx 175.9 to 191.3 (125), clk_ctrl 57.0 to 61.5 (50), `runs/pnr-13.md` |
 | No hold violation on any seed | nextpnr's hold analysis after routing, counted by `tools/pnr_summary.py`; `make hold-check-test` shows the analysis fires |
-| Every routed clock crossing within its bound | every endpoint of every clock pair bounded from the detailed timing report; exempt only behind gearing_hold, behind the restart key (asserted in every top-level case) and at the asynchronous reset of a synchronizer chain; `make pnr-crossing-test` shows a real path behind an exempt one failing |
+| Every routed clock crossing within its bound | every endpoint of every clock pair bounded from the detailed timing report; exempt only behind gearing_hold, behind the restart key (asserted in every top-level case) and at the asynchronous reset of a synchronizer chain; `make pnr-crossing-test` shows a real path behind an exempt one failing, and a unit reset asserted from another clock failing the clear rule |
 | Every port with a pin and an I/O standard | 135 pins on 114 port bits, `tools/check_pack.py` after packing, `doc/pins.rst` |
 | Four-lane 8b/10b path at full width | lane engines, FEC, skew lines and gearbox match the model symbol for symbol in the top-level cases, at RBR and HBR |
 | One 128b/132b lane over the 20 pairs | builder with FEC and the 264-to-160 gearbox match the model word for word in the UHBR10 cases |
@@ -127,7 +127,9 @@ unit (`runs/ooc-*.md`).
 | Transfer-unit hand-off fault seen only by the sequencer test | top-level cases rarely leave 3 or more clocks between advances |
 | PHY register layout assumed | page select in register 22 and the RGMII delay bits in page 2 register 21, since the PHY part is not named |
 | schedule_reload outside CI | the switch reaches the bus after 208,896 words (`make review-cases`) |
-| Crossing summary's reset-chain rule | the last flop of a reset synchronizer is recognised by its reset net, which holds for this netlist |
+| Crossing summary's reset-chain rule | the last flop of a reset synchronizer is recognised by its reset net, and a synchronizer stage by its name (chain) or by a D input from such a stage in the same clock, which holds for this netlist |
+| Request FIFO slot toggles sample a commit that rst_eth_rx_n clears at once | the toggles are kept through a reset of clk_eth_rx alone by design, so the crossing summary's clear rule lists these 4 flops on the synthesized netlist and a full-size summary fails on them |
+| Joint unit resets and the clear rule not placed | no full-size run has placed the two-clock unit resets of commit 724ea5f or run the clear rule; the rule was run on the synthesized netlist only, and the 12-cycle bound of a host register access was not derived again for its three-stage synchronizers |
 | SRAM output delay step assumed | 25 ps a step is not confirmed from a Lattice document; the hold closes for any step above 8.9 ps |
 | A clk_ctrl reset loses the records in the log frame buffer uncounted | the GAP record with CAUSE 3 marks it |
 | Interface budgets are not checked by a tool | nextpnr does not time paths to or from ports; the budgets in `doc/timing.rst` are derived by hand from the timing model |
