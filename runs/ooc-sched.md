@@ -79,3 +79,35 @@ The worst paths left in the whole path are the prefetch FIFO's EBR output into i
 ## 4. Not checked
 
 These runs time each unit alone, so the path across the die is as short as the placer makes it. The crossing delays reported between clocks (1.8 to 2.8 ns) are not bounded by any constraint here. The SRAM pad timing is not part of these runs. A separate packing check placed `sram_ctrl` in a throwaway wrapper on left-side pins. With inferred DQ tristates, as in the top level, 59 I/O logic cells were packed (20 address, 36 DQ with their input and output registers, CE, WE and OE), and the 36 DQ enable registers stayed in the fabric. With `BB` pads driven by `.T(~sram_dq_oe[i])` and `syn_useioff` on the enable registers, those packed as well. With an inferred tristate and that attribute set, nextpnr stops with `Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC`, so the attribute is left off.
+
+## 5. Joint unit resets
+
+The schedule path reset and every two-clock unit reset inside sched_top
+(crossing FIFO, register snapshot, switch toggles) now come from
+joint_reset, and each side enters reset on its own clock edge. sched_top
+was placed again on seeds 1 to 4 and sched_config on seed 1, with the
+targets of section 1. The figures are given in the following table (MHz).
+
+| Unit | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sched_top | clk_sram | 137.1 | 120.3 | 132.5 | 136.6 |
+| sched_top | clk_core | 127.7 | 124.6 | 127.6 | 115.1 |
+| sched_top | clk_ctrl | 175.3 | 153.2 | 175.5 | 168.0 |
+| sched_config | clk_sram | 332.9 | | | |
+| sched_config | clk_ctrl | 297.0 | | | |
+
+clk_sram misses the 133 MHz aim on seeds 2 and 3. On every seed its worst
+path is the crossing FIFO's write side, from the running flag through the
+push, the pointer increment and the Gray compare into wr_ready:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_path.u_crossing.u_reset.wr_running_TRELLIS_FF_Q.Q
+...
+Info: 2.70 ns logic, 5.61 ns routing
+```
+
+That logic is unchanged, and it was 141.1 to 145.9 MHz before. The unit
+grew by the handshake flops of its joint resets, and the placement of the
+path was not examined further. clk_core stays above
+the 90 MHz aim on every seed, 115.1 MHz at worst against 126.1 before.
+The other schedule units were not placed again.
