@@ -124,6 +124,38 @@ module tb_cdc_fifo;
   always @(posedge wr_clk) check_closed();
   always @(posedge rd_clk) check_closed();
 
+  // Unit resets
+  // Each side's unit reset changes only in the time step of its own clock
+  // edge, or asserts with its own reset input. Neither side leaves its unit
+  // reset before the other side has been in reset since it entered.
+  realtime wr_edge = -1.0;
+  realtime rd_edge = -1.0;
+  bit      wr_waits = 1'b0;
+  bit      rd_waits = 1'b0;
+  int      unit_changes = 0;
+
+  always @(posedge wr_clk) wr_edge = $realtime;
+  always @(posedge rd_clk) rd_edge = $realtime;
+
+  always @(dut.wr_unit_rst_n) begin
+    unit_changes++;
+    if ($realtime != wr_edge && !(wr_rst_n == 1'b0 && dut.wr_unit_rst_n == 1'b0))
+      fail("write-side unit reset changed off a write clock edge");
+    if (dut.wr_unit_rst_n == 1'b0) wr_waits = dut.rd_unit_rst_n;
+    else if (wr_waits) fail("write side left its unit reset before the read side entered");
+  end
+
+  always @(dut.rd_unit_rst_n) begin
+    unit_changes++;
+    if ($realtime != rd_edge && !(rd_rst_n == 1'b0 && dut.rd_unit_rst_n == 1'b0))
+      fail("read-side unit reset changed off a read clock edge");
+    if (dut.rd_unit_rst_n == 1'b0) rd_waits = dut.wr_unit_rst_n;
+    else if (rd_waits) fail("read side left its unit reset before the write side entered");
+  end
+
+  always @(negedge dut.rd_unit_rst_n) wr_waits = 1'b0;
+  always @(negedge dut.wr_unit_rst_n) rd_waits = 1'b0;
+
   // The other side's port closes within PEER_CLOSE of its own clocks, and
   // the handshake keeps it closed for longer than that.
   localparam int PEER_CLOSE = 5;
@@ -291,6 +323,7 @@ module tb_cdc_fifo;
     if (flushed == 0)         fail("no reset hit a FIFO holding words");
     if (stopped_checks < 400) fail("stopped clocks not exercised");
     if (peer_checks == 0)     fail("no peer port checked during a reset");
+    if (unit_changes == 0)    fail("no unit reset change seen");
 
     $display("cdc_fifo LUTRAM=%0d %s seed=%0d: %0d written, %0d read, %0d flushed, %0d/%0d resets, full %0d cycles, transfers tried in the first cycle after %0d/%0d resets",
              LUTRAM, $test$plusargs("rdfast") ? "rdfast" : "wrfast", seed, pushed, popped, flushed, wr_resets, rd_resets, full_seen, first_wr, first_rd);
