@@ -60,13 +60,20 @@ void     link_unplugged(void);
 int      link_start_without_sink(void);
 bool     link_status_ok(void);
 
+/* The host may clear AUTO itself, so the register is read as well as the
+   firmware's own flag */
+static inline bool link_commanded(void)
+{
+  return state.manual || !(REG(REG_LINK_CFG) & LINK_CFG_AUTO);
+}
+
 /* Under LINK_CMD the core restarts in whatever state the command holds, so
    the command must be back at ALIGN before link control can bring the link
    up again, 7.5 us after LOSS_SEEN at the earliest. Every loop calls this
    check, and no stretch of code between two calls takes more than 5 us. */
 static inline void poll_loss(void)
 {
-  if (state.manual && (REG(REG_STATUS) & STATUS_LOSS_SEEN))
+  if ((REG(REG_STATUS) & STATUS_LOSS_SEEN) && link_commanded())
     take_loss();
 }
 

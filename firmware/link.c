@@ -398,6 +398,7 @@ int link_train(void)
   state.trained = false;
   state.idle = false;
   state.pattern = 0;
+  poll_loss();
   result = stop_running_link();
   take_manual_control();
   if (result == RESULT_OK)

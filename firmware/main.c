@@ -90,7 +90,7 @@ int main(void)
         state.retry_from = TIME_US;
       }
       link_report();
-    } else if (state.manual) {
+    } else if (link_commanded()) {
       state.result = (uint32_t)link_start_without_sink();
       if (state.result == RESULT_LOSS)
         state.retrain = true;

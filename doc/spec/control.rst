@@ -412,10 +412,11 @@ the stop is logged with a GAP record. No further training starts until the
 next PLUG, whose training releases the hold, and the stream then resumes
 from a checkpoint.
 
-Once AUTO is clear the firmware keeps it clear until rst_ctrl_n. After a
-card clock loss with no sink present it sets HOLD again at once when an
-UNPLUG left the link held. Otherwise it sets ALIGN, waits for word lock as
-in step 2, and sets TPS1 for 100 us, TPS2 for 100 us and STREAM.
+Once the firmware has cleared AUTO it keeps it clear until rst_ctrl_n.
+After a card clock loss with AUTO clear and no sink present, AUTO cleared
+by the host included, the firmware sets HOLD again at once when an UNPLUG
+left the link held. Otherwise it sets ALIGN, waits for word lock as in
+step 2, and sets TPS1 for 100 us, TPS2 for 100 us and STREAM.
 
 LINK_CFG is static in the register map, but step 1 clears AUTO while the
 link runs. Only AUTO changes, and the sequencer takes it without

@@ -27,6 +27,7 @@ module tb_card (
   int         align_words;
   int         errors;
   int         frames;
+  int         realigns;
 
   initial begin
     registers[0] = 8'hC5;
@@ -39,6 +40,7 @@ module tb_card (
     align_words = 0;
     errors      = 0;
     frames      = 0;
+    realigns    = 0;
     card_miso   = 1'b0;
   end
 
@@ -114,7 +116,10 @@ module tb_card (
     end else if (selected) begin
       frames++;
       if (!frame[15] && frame[14:8] == 7'd2) begin
-        if (frame[0]) realign = 1'b1;
+        if (frame[0]) begin
+          realign = 1'b1;
+          realigns++;
+        end
       end else if (!frame[15] && frame[14:8] > 7'd2 && frame[14:8] < 7'd8) begin
         registers[frame[10:8]] = frame[7:0];
       end

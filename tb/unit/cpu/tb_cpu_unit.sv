@@ -188,6 +188,7 @@ module tb_cpu_unit;
   // Monitors
   // ==========================================================================
   link_state_t states [$];
+  realtime     state_times [$];
   link_state_t last_state = LINK_IDLE;
   link_state_t arm_states [$];
   int          cpu_writes = 0;
@@ -203,6 +204,7 @@ module tb_cpu_unit;
   always @(state) begin
     if (state != last_state) begin
       states.push_back(state);
+      state_times.push_back($realtime);
       if (!auto_mode && last_state == LINK_ALIGN && state == LINK_TPS1 && !u_card.word_lock)
         fail("ALIGN left before the card reported word lock");
       if (!auto_mode && last_state == LINK_IDLE && state != LINK_ALIGN)
@@ -336,6 +338,8 @@ module tb_cpu_unit;
   int state_mark;
   int write_mark;
   int arm_mark;
+  int realign_mark;
+  int cpu_write_mark;
 
   task automatic mark();
     state_mark = states.size();
@@ -388,6 +392,16 @@ module tb_cpu_unit;
     $display("%t %s: DPCD writes%s", $realtime, phase, seen);
   endfunction
 
+  // A restart without a sink holds TPS1 and TPS2 for 100 us each
+  function automatic void expect_patterns(input string phase);
+    for (int index = state_mark; index + 1 < states.size(); index++) begin
+      if ((states[index] == LINK_TPS1 || states[index] == LINK_TPS2) &&
+          state_times[index + 1] - state_times[index] < 100us)
+        fail($sformatf("%s: %s held for %0.2f us", phase, states[index].name(),
+                       (state_times[index + 1] - state_times[index]) / 1us));
+    end
+  endfunction
+
   function automatic void expect_armed(input string phase);
     if (arm_states.size() != arm_mark + 1 || arm_states[arm_mark] != LINK_ALIGN)
       fail({phase, ": training entry 0 not armed once during ALIGN"});
@@ -419,6 +433,41 @@ module tb_cpu_unit;
     expect_states("boot", training);
     if (cpu_writes != 0) fail($sformatf("boot: %0d processor writes with HPD low", cpu_writes));
     if (!auto_mode) fail("boot: AUTO cleared with HPD low");
+
+    // The host clears AUTO while the link streams, and the firmware must
+    // still take a loss and bring the link up again without a sink
+    mark();
+    realign_mark = u_card.realigns;
+    host_write(12'h003, 32'(LINK_STREAM));
+    host_write(12'h002, 32'h0000_0001);
+    #20us;
+    card_clock_loss();
+    #1.5ms;
+    expect_states("host loss", restart);
+    expect_patterns("host loss");
+    if (u_card.realigns != realign_mark + 1)
+      fail($sformatf("host loss: %0d card realigns", u_card.realigns - realign_mark));
+    if (link_command != 3'(LINK_STREAM)) fail($sformatf("host loss: LINK_CMD %0d", link_command));
+
+    // A host that holds and trains the link itself is left alone
+    mark();
+    realign_mark   = u_card.realigns;
+    cpu_write_mark = cpu_writes;
+    host_write(12'h003, 32'd7);
+    #50us;
+    host_write(12'h003, 32'(LINK_ALIGN));
+    wait (state == LINK_ALIGN);
+    #50us;
+    host_write(12'h003, 32'(LINK_TPS1));
+    #20us;
+    host_write(12'h003, 32'(LINK_TPS2));
+    #20us;
+    host_write(12'h003, 32'(LINK_STREAM));
+    #100us;
+    expect_states("host hold", restart);
+    if (cpu_writes != cpu_write_mark || u_card.realigns != realign_mark)
+      fail($sformatf("host hold: %0d processor writes, %0d card realigns", cpu_writes - cpu_write_mark,
+                     u_card.realigns - realign_mark));
 
     // Plug, two deferred requests
     mark();
