@@ -82,7 +82,9 @@ $(LINK_BUILD)/tb_%/Vlink_lanes: tests/cases/link/%.tbl tools/gen_tables.py $(LIN
 	  $(LINK_RTL) $(abspath tb/unit/link/tb_link_lanes.cpp) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
-# name:options, run from the repository root
+# name:options, run from the repository root. In fill and fill-reset ALIGN
+# ends before the longest skew has passed, so the line's fill reaches the
+# compared words, after configuration and after a reset in mid-stream.
 LINK_CASES := \
   plain:--fec@0 \
   fec:--fec@1 \
@@ -93,7 +95,9 @@ LINK_CASES := \
   patterns:--patterns \
   boot:--fec@1@--idle@32@--phases@0,0,0@--cycles@3000 \
   restart:--fec@1@--restart-gap@7@--cycles@3000 \
-  reset:--fec@1@--skew@5,1030,2047,0@--events@400@--gap@16,600@--seed@5@--reset-at@3001@--cycles@6000@--train-early
+  reset:--fec@1@--skew@5,1030,2047,0@--events@400@--gap@16,600@--seed@5@--reset-at@3001@--cycles@6000@--train-early \
+  fill:--fec@0@--skew@2047,1030,5,0@--phases@40,64,64@--idle@0@--cycles@2000 \
+  fill-reset:--fec@1@--skew@5,1030,2047,0@--phases@40,64,64@--idle@2@--events@400@--gap@16,600@--seed@5@--reset-at@3001@--cycles@6000@--train-early
 
 # Model with FEC on against the RTL with FEC off: must fail
 LINK_NEGATIVE := --fec@0@--model-fec@1@--cycles@2000

@@ -26,6 +26,10 @@ module skew_line (
     logic [3:0][9:0] code;
   } entry_t;
 
+  localparam logic [3:0][9:0] FILL_CODE   = {4{10'h2AA}};
+  localparam entry_t          FILL        = '{live: 1'b0, tag: '0, code: FILL_CODE};
+  localparam int              FLUSH_WORDS = 11;
+
   logic [8:0] cycles;
   logic [1:0] symbols;
 
@@ -40,6 +44,7 @@ module skew_line (
   logic [3:0][9:0] k1_code;
   logic [8:0]      write_addr;
   logic [9:0]      written;
+  logic            flushing;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -47,16 +52,22 @@ module skew_line (
       k1_tag     <= '0;
       write_addr <= '0;
       written    <= '0;
+      flushing   <= 1'b1;
     end else begin
       k1_live    <= live;
       k1_tag     <= tag;
       write_addr <= write_addr + 9'd1;
       if (!written[9])
         written <= written + 10'd1;
+      flushing   <= written < 10'(FLUSH_WORDS - 2);
     end
 
+  // The lane pipeline up to k1_code holds eleven code registers without a
+  // reset, so the first eleven entries written after a release would carry
+  // codes from before it. They are written as fill instead, which is what a
+  // link restarting in IDLE or ALIGN sends there anyway.
   always_ff @(posedge clk_core)
-    k1_code <= code;
+    k1_code <= flushing ? FILL_CODE : code;
 
   // A delay of zero would read the address being written, so it takes the
   // input register instead and the memory never sees a collision.
@@ -72,7 +83,8 @@ module skew_line (
     bypass           <= '{live: k1_live, tag: k1_tag, code: k1_code};
   end
 
-  // Entries written before the last reset carry stale tags and flags
+  // An entry not written since the last reset reads as the fill word, so
+  // the line behaves as if filled with D10.2 at every release
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n)
       fresh <= 1'b0;
@@ -85,11 +97,12 @@ module skew_line (
   logic            previous_live;
 
   always_comb begin
-    delayed = (cycles == '0) ? bypass : ram_entry;
-    if (cycles != '0 && !fresh) begin
-      delayed.live      = 1'b0;
-      delayed.tag.valid = 1'b0;
-    end
+    if (!fresh)
+      delayed = FILL;
+    else if (cycles == '0)
+      delayed = bypass;
+    else
+      delayed = ram_entry;
   end
 
   // ==========================================================================
