@@ -279,8 +279,9 @@ Link training
 -------------
 
 The firmware leaves LINK_CFG.AUTO set at boot and, apart from the MDIO
-registers of the PHY setup, writes no register while the sink is absent,
-so without a sink the link comes up by itself as in section *Clocks and Resets*. At boot it reads CARD_ID, takes the card as
+registers of the PHY setup, writes no register while the sink is absent
+and AUTO is set, so without a sink the link comes up by itself as in
+section *Clocks and Resets*. At boot it reads CARD_ID, takes the card as
 present when the value is 0xC5, and then writes CARD_RATE when it differs
 from LINK_CFG.RATE. It then sets the Ethernet PHY up as section *PHY
 management* describes, before it looks at hot-plug events. A PLUG event
