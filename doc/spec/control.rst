@@ -279,8 +279,9 @@ Link training
 -------------
 
 The firmware leaves LINK_CFG.AUTO set at boot and, apart from the MDIO
-registers of the PHY setup, writes no register while the sink is absent,
-so without a sink the link comes up by itself as in section *Clocks and Resets*. At boot it reads CARD_ID, takes the card as
+registers of the PHY setup, writes no register while the sink is absent
+and AUTO is set, so without a sink the link comes up by itself as in
+section *Clocks and Resets*. At boot it reads CARD_ID, takes the card as
 present when the value is 0xC5, and then writes CARD_RATE when it differs
 from LINK_CFG.RATE. It then sets the Ethernet PHY up as section *PHY
 management* describes, before it looks at hot-plug events. A PLUG event
@@ -416,10 +417,11 @@ the stop is logged with a GAP record. No further training starts until the
 next PLUG, whose training releases the hold, and the stream then resumes
 from a checkpoint.
 
-Once AUTO is clear the firmware keeps it clear until rst_ctrl_n. After a
-card clock loss with no sink present it sets HOLD again at once when an
-UNPLUG left the link held. Otherwise it sets ALIGN, waits for word lock as
-in step 2, and sets TPS1 for 100 us, TPS2 for 100 us and STREAM.
+Once the firmware has cleared AUTO it keeps it clear until rst_ctrl_n.
+After a card clock loss with AUTO clear and no sink present, AUTO cleared
+by the host included, the firmware sets HOLD again at once when an UNPLUG
+left the link held. Otherwise it sets ALIGN, waits for word lock as in
+step 2, and sets TPS1 for 100 us, TPS2 for 100 us and STREAM.
 
 LINK_CFG is static in the register map, but step 0 clears AUTO while the
 link runs. Only AUTO changes, and it reaches the core together with
