@@ -45,8 +45,9 @@ schedule registers (*DisplayPort Compliance Source Interface*, section
 A schedule that becomes active at absolute lane position *B* plays event
 *i* in loop iteration *k* at absolute position ``B + k * PERIOD + POS[i]``.
 The first schedule becomes active at position 0, which is the stream start.
-So does a list that RUN starts again after it was cleared, and its
-iterations count from 0 again.
+A list that RUN activates while a stream runs, the first one or one started
+again after RUN was cleared, also has *B* = 0 and starts at iteration 0, so
+every play at a position that the stream has already passed is retired LATE.
 A switch to the other half takes effect at the end of an iteration, so the
 new schedule's *B* is the end of the last iteration of the old one.
 
