@@ -37,3 +37,22 @@ The gearbox unit test passes in Verilator and Icarus without the copy.
 ## 4. Not checked
 
 Out of context the unit has no pins, so nothing pulls its flops toward the right side of the die, where the full-size placer put the FIFO output register in run 5. Whether clk_gear still closes in the full design without the copy is decided by the next full-size run, which was not made here. Hold was not reported, and the paths to and from the unit's ports are not timed.
+
+## 5. Frozen totals at a stop
+
+The CONFIRM and APPLIED totals now count at the FIFO read, and a clk_ctrl register beside the count handshake takes them once more at `count_freeze` (link_stop), with a 2:1 select in front of the copies. Both netlists were timed with `make top-ooc GEARBOX_SEEDS="1 2 3"`, the first from a copy of `rtl/top/gearbox.sv` at commit ecf3ad4 with the same commands.
+
+| Netlist                  | TRELLIS_FF | LUT4 | seed 1 (MHz) | seed 2 (MHz) | seed 3 (MHz) |
+|--------------------------|------------|------|--------------|--------------|--------------|
+| Snapshots only (ecf3ad4) | 1,212      | 304  | 210.93       | 212.00       | 208.25       |
+| With the frozen totals   | 1,470      | 563  | 200.64       | 208.20       | 214.78       |
+
+The 258 flops are the frozen register and its update flag, and the 259 LUT4 are mostly the select. clk_gear stays above 180 MHz on every seed, and its worst path is still the FIFO read pointer into the registered word check (seed 1, 1.93 ns logic, 3.05 ns routing), not a counter. clk_ctrl is between 242.31 and 301.02 MHz. The new crossing path from a total into the frozen register is the longest clk_gear to clk_ctrl path of the unit:
+
+```
+clk-to-q  0.46  0.46 Source confirm_total_TRELLIS_FF_Q_72.Q
+routing   1.15  1.62 Net confirm_total[51] (57,48) -> (61,45)
+setup     0.00  1.62 Source frozen_confirm_TRELLIS_FF_Q_52.M
+```
+
+Seed 4 was not run. The frozen register is read only after clk_gear has stopped, so its path needs only the crossing bound of the full-size check, which no full-size run has applied to it yet.

@@ -153,3 +153,27 @@ seed. Seeds 2 and 3 are at or above the figures before the change. Against
 the estimate of the plan (+130 LUT4, +80 FF, +2 EBR) the unit grew by 177
 LUT4, 176 FF and 2 EBR. The link_lanes wrapper and the full-size run were
 not repeated.
+
+## Resume with a swap pending
+
+A resume now loads the active bank, waits for the shadow set of a pending
+swap and takes the swap at the last line start of the resumed frame, or at
+the restart when it lies in that line. The new terms start at flops, and
+the one in `switch_banks` is an OR beside the rewind term. The sequencer was
+timed alone with `make link-ooc LINK_UNITS=stream_seq`, and the version at
+commit ecf3ad4 with the same commands from a copy of its `stream_seq.sv`, on
+seeds 1, 2 and 3 side by side (clk_core, then clk_eth_tx, in MHz).
+
+| stream_seq | LUT4 | FF | EBR | LUT RAM | clk_core | clk_eth_tx |
+|---|---|---|---|---|---|---|
+| before (ecf3ad4) | 5,909 | 3,484 | 26 | 44 | 109.12 / 114.72 / 107.19 | 189.97 / 183.45 / 169.58 |
+| after | 5,926 | 3,485 | 26 | 44 | 112.32 / 111.54 / 112.96 | 207.94 / 182.55 / 193.76 |
+
+Every seed stays above both targets, and the worst seed rises from 107.19
+to 111.54 MHz, which is placement noise. No worst path passes the new
+logic. Seed 2 is limited by `p3_phase` into a pattern table address
+(1.90 ns logic, 7.07 ns routing), seeds 1 and 3 by the P1 decode into a
+clock enable (2.71 ns and 2.67 ns logic, 6.19 ns routing). The link_lanes
+wrapper and the full-size run were not repeated, so the path from the link
+sequencer into the advance enable, the worst of run 13, was not timed with
+this change.
