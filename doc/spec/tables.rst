@@ -140,13 +140,14 @@ SETTLING follows from the checkpoint ring in clk_ctrl. It is set from the
 swap until every checkpoint in the ring holds the new bank, which takes
 eight checkpoints (1,024 core cycles in 8b/10b mode, 15.2 us at HBR).
 
-The checkpoint ring comes with resume, which the RTL does not build yet.
-Until then the core times SETTLING itself and reports its end through the
-same crossing. It counts from the first word of the new frame 1,024 core
-cycles in which LINK_STATE is STREAM in 8b/10b mode, and 192 stream words in
-128b/132b mode, which span at least eight FEC blocks of 24 blocks. Every
-restart is a fresh stream with an empty ring, so clk_ctrl also clears
-SETTLING when link control asserts the core reset.
+The RTL does not derive SETTLING from the ring. The core times SETTLING
+itself and reports its end through the same crossing. It counts from the
+first word of the new frame 1,024 core cycles in which LINK_STATE is STREAM
+in 8b/10b mode, and 192 stream words in 128b/132b mode, which span at least
+eight FEC blocks of 24 blocks. clk_ctrl also clears SETTLING when link
+control asserts the core reset, so after a stop within eight checkpoints of
+a swap the old bank accepts writes although a resume can restart at a
+checkpoint that holds it.
 
 Refused writes
 --------------
