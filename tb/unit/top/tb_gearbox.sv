@@ -226,27 +226,95 @@ module tb_gearbox;
     end
   endtask
 
-  // Words still in the FIFO when it resets must never reach the pairs,
-  // except the head whose pop was already decided. A gear reset also loses
-  // the words already popped but not yet sent.
+  // Words lost at a unit reset
+  // Each side of the FIFO enters its unit reset on its own clock, so the
+  // side that enters later still pops or takes words for a few cycles. The
+  // FIFO is cleared once both sides are in, and every word then written
+  // but not popped is lost, except the head whose pop was already decided.
+  // A gear reset also loses the words already popped but not yet sent.
   integer pop_index;
 
   initial pop_index = 0;
 
   always @(posedge clk_gear) if (u_dut.pop) pop_index = pop_index + 1;
 
-  task automatic drop_from(input integer first, input integer keep);
+  task automatic clear_fifo();
+    integer keep;
     begin
-      for (int index = first + keep; index < written; index++) dropped[index] = 1'b1;
+      // Read the decision of this edge after the flops have settled
+      #1;
+      keep = u_dut.pop === 1'b1 ? 1 : 0;
+      if (plant == 5 && pop_index < written) keep = keep + 1;
+      for (int index = pop_index + keep; index < written; index++) dropped[index] = 1'b1;
       pop_index = written - keep;
     end
   endtask
 
-  always @(negedge rst_core_n) drop_from(pop_index, u_dut.pop === 1'b1 ? 1 : 0);
+  always @(negedge u_dut.u_fifo.wr_unit_rst_n) if (!u_dut.u_fifo.rd_unit_rst_n) clear_fifo();
+  always @(negedge u_dut.u_fifo.rd_unit_rst_n) if (!u_dut.u_fifo.wr_unit_rst_n) clear_fifo();
+
   always @(negedge rst_gear_n) begin
-    drop_from(0, 0);
+    for (int index = 0; index < pop_index; index++) dropped[index] = 1'b1;
     locked = 1'b0;
   end
+
+  // Peer side of a domain reset
+  // The other side's unit reset must follow, and its port close, within
+  // PEER_CLOSE of its own clocks, and both must hold while the domain reset
+  // lasts. The handshake takes three.
+  localparam integer PEER_CLOSE = 5;
+
+  integer peer_bound;
+  integer peer_checks;
+
+  initial begin
+    peer_bound  = plant == 6 ? 2 : PEER_CLOSE;
+    peer_checks = 0;
+  end
+
+  task automatic expect_read_closed();
+    integer samples;
+    integer open;
+    begin
+      samples = 0;
+      open    = 0;
+      repeat (peer_bound) @(posedge clk_gear);
+      while (!rst_core_n) begin
+        #500;
+        samples = samples + 1;
+        if (u_dut.u_fifo.rd_unit_rst_n !== 1'b0 || u_dut.head_valid !== 1'b0) open = open + 1;
+        @(posedge clk_gear);
+      end
+      if (samples != 0) peer_checks = peer_checks + 1;
+      if (samples == 0 || open != 0) begin
+        errors = errors + 1;
+        $display("FAIL core reset: read side open in %0d of %0d gear cycles from cycle %0d",
+                 open, samples, peer_bound);
+      end
+    end
+  endtask
+
+  task automatic expect_write_closed();
+    integer samples;
+    integer open;
+    begin
+      samples = 0;
+      open    = 0;
+      repeat (peer_bound) @(posedge clk_core);
+      while (!rst_gear_n) begin
+        #500;
+        samples = samples + 1;
+        if (u_dut.u_fifo.wr_unit_rst_n !== 1'b0 || u_dut.u_fifo.wr_ready !== 1'b0) open = open + 1;
+        @(posedge clk_core);
+      end
+      if (samples != 0) peer_checks = peer_checks + 1;
+      if (samples == 0 || open != 0) begin
+        errors = errors + 1;
+        $display("FAIL gear reset: write side open in %0d of %0d core cycles from cycle %0d",
+                 open, samples, peer_bound);
+      end
+    end
+  endtask
 
   always @(eclk) begin
     #500;
@@ -418,8 +486,13 @@ module tb_gearbox;
       mode = 2; core_cycles(300);
       earlier = matched_data;
       core_arst_n = 1'b0;
-      core_cycles(20);
-      core_arst_n = 1'b1;
+      fork
+        expect_read_closed();
+        begin
+          core_cycles(20);
+          core_arst_n = 1'b1;
+        end
+      join
       mode = 1; core_cycles(16);
       mode = 2; core_cycles(600);
       mode = 0; core_cycles(40);
@@ -436,16 +509,21 @@ module tb_gearbox;
       integer earlier;
       mode = 2; core_cycles(300);
       gear_arst_n = 1'b0;
-      core_cycles(4);
-      expect_quiet("gear reset");
-      earlier = matched_data;
-      for (int lane = 0; lane < 4; lane++) begin
-        lane_confirms[lane] = 0;
-        lane_applied[lane]  = 0;
-        confirm_seen[lane]  = 0;
-      end
-      mode = 0;
-      gear_arst_n = 1'b1;
+      fork
+        expect_write_closed();
+        begin
+          core_cycles(4);
+          expect_quiet("gear reset");
+          earlier = matched_data;
+          for (int lane = 0; lane < 4; lane++) begin
+            lane_confirms[lane] = 0;
+            lane_applied[lane]  = 0;
+            confirm_seen[lane]  = 0;
+          end
+          mode = 0;
+          gear_arst_n = 1'b1;
+        end
+      join
       core_cycles(40);
       mode = 1; core_cycles(64);
       mode = 2; core_cycles(600);
@@ -493,6 +571,13 @@ module tb_gearbox;
         errors = errors + 1;
         $display("FAIL loss: copies not held through the link domain resets");
       end
+    end
+
+    if (peer_checks != 2) begin
+      errors = errors + 1;
+      $display("FAIL peer close: %0d of 2 checks ran", peer_checks);
+    end else if (errors == 0) begin
+      $display("ok   peer close: the other side was in reset within %0d of its cycles", peer_bound);
     end
 
     if (errors != 0) $fatal(1, "FAIL tb_gearbox: %0d errors", errors);
