@@ -371,16 +371,16 @@ void link_report(void)
   REG(REG_LINK_RESULT) = value;
 }
 
-/* A running link is stopped before it is trained again, so that its
-   stream resumes from a checkpoint instead of going on from a pause. Under
-   AUTO the command is set to HOLD before AUTO is cleared, so the link stops
-   here and not on the pause that a later command would make. */
+/* A running link is stopped before it is trained again, whoever drove it,
+   so that its stream resumes from a checkpoint instead of going on from a
+   pause. Under AUTO the command is set to HOLD before AUTO is cleared, so the
+   link stops here and not on the pause that a later command would make. */
 static int stop_running_link(void)
 {
   uint32_t config = REG(REG_LINK_CFG);
   uint32_t start = TIME_US;
 
-  if (!(state.manual || (config & LINK_CFG_AUTO)) || !(REG(REG_STATUS) & STATUS_LINK_UP))
+  if (!(REG(REG_STATUS) & STATUS_LINK_UP))
     return RESULT_OK;
   set_command(LINK_HOLD);
   if (config & LINK_CFG_AUTO)

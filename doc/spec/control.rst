@@ -295,9 +295,9 @@ Every training begins with the steps of the following table.
 ==== ===============================================================================
 Step Action
 ==== ===============================================================================
-0    When STATUS.LINK_UP is set and the firmware already has control or AUTO is
-     set, LINK_CMD is set to HOLD (7), LINK_CFG is written with AUTO clear and
-     RATE and FEC unchanged when AUTO is set, and the firmware waits up to 1 ms
+0    When STATUS.LINK_UP is set, LINK_CMD is set to HOLD (7), LINK_CFG is
+     written with AUTO clear and RATE and FEC unchanged when AUTO is set, and
+     the firmware waits up to 1 ms
      for LINK_UP to fall. The link then stops as after a loss, and the stream
      after the training resumes from a checkpoint.
 1    LINK_CMD is set to ALIGN. When AUTO is set, LINK_CFG is then written with AUTO

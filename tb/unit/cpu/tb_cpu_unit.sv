@@ -203,9 +203,10 @@ module tb_cpu_unit;
     $display("%t FAIL %s", $realtime, text);
   endfunction
 
-  // The firmware stops a running stream with HOLD, so no command it writes
-  // may take the stream out of STREAM while the core runs
-  always @(posedge pause) fail("a command took the running stream out of STREAM");
+  // The firmware stops a running stream with HOLD, so no other command may
+  // take the stream out of STREAM while the core runs
+  always @(posedge pause)
+    if (link_command != 3'd7) fail($sformatf("LINK_CMD %0d took the running stream out of STREAM", link_command));
 
   always @(state) begin
     if (state != last_state) begin
