@@ -145,8 +145,8 @@ clk_eth_rx  clk_eth_tx  slot committed, one toggle bit     sync_bits, 2 stages  
 clk_eth_tx  clk_eth_rx  slot read, one toggle bit per slot sync_bits, 2 stages            a slot shows free within 3 RXC cycles
 clk_ctrl    clk_eth_tx  reset of the log frame buffer and  sync_bits, 3 stages, no reset  asserted on a clk_eth_tx edge within 4 cycles of
                         of the log FIFO read pointers      of their own                   rst_ctrl_n, released 3 cycles after it
-clk_eth_tx  clk_eth_rx  reset of the receive pipeline      sync_bits, 3 stages, reset by  asserted on an RXC edge within 4 cycles of
-                                                           rst_eth_rx_n                   rst_eth_tx_n
+clk_eth_tx  clk_eth_rx  reset of the receive pipeline      sync_bits, 3 stages, reset by  asserted with rst_eth_tx_n, and on an RXC edge
+                                                           rst_eth_tx_n                   within 4 cycles of rst_eth_rx_n
 clk_eth_tx  clk_eth_rx  reset of the slot toggles          reset_sync                     asserted with rst_eth_tx_n
 clk_eth_tx  clk_ctrl    host register requests and         req/ack handshake, three-flop  one access in flight, at most 12 clk_ctrl cycles
                         replies                            synchronizers                  per access
@@ -316,9 +316,15 @@ synchronizers are one stage longer than those of the hold, so a toggle
 cleared by the reset never shows first.
 
 A unit in one clock that is reset from another domain (the log frame
-buffer and the log FIFO read pointers in clk_eth_tx, and the receive
-pipeline in clk_eth_rx) takes that reset through a synchronizer, so it too
-enters reset on its own clock edge.
+buffer and the log FIFO read pointers in clk_eth_tx) takes that reset
+through a synchronizer, so it too enters reset on its own clock edge.
+
+The receive pipeline of the host port clears at once with rst_eth_tx_n,
+together with the request FIFO's slot toggles in clk_eth_rx. It takes
+rst_eth_rx_n, which the PHY reset asserts without regard to RXC, through a
+synchronizer instead. The slot toggles are kept through rst_eth_rx_n, so
+the commit that they sample changes only on an RXC edge, and a request
+committed in the cycle of that reset is kept exactly once.
 
 The routed crossing check follows every asynchronous reset through the
 flops it clears and through the reset nets that they drive in turn. A flop

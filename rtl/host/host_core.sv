@@ -67,9 +67,10 @@ module host_core #(
   // Receive side
   // ==========================================================================
   // The receive logic resets with either Ethernet domain, so no frame is
-  // taken while the pipeline behind the request FIFO is in reset. A reset
-  // of clk_eth_tx reaches it on an RXC edge, so the request FIFO never
-  // sees a commit cleared in mid-cycle by clk_eth_tx.
+  // taken while the pipeline behind the request FIFO is in reset. It clears
+  // at once with rst_eth_tx_n, together with the slot toggles, but takes a
+  // PHY reset only on an RXC edge. The toggles are kept through a PHY reset,
+  // and a commit cleared in mid-cycle could toggle them by half.
   logic        rx_rst_n;
   logic [47:0] own_mac;
   logic [31:0] own_ip;
@@ -78,7 +79,9 @@ module host_core #(
   logic [47:0] rx_mac;
   logic [31:0] rx_ip;
 
-  sync_bits #(.STAGES(3)) u_rx_reset (.clk(clk_eth_rx), .rst_n(rst_eth_rx_n), .d(rst_eth_tx_n), .q(rx_rst_n));
+  sync_bits #(.STAGES(3)) u_rx_reset (
+    .clk(clk_eth_rx), .rst_n(rst_eth_tx_n), .d(rst_eth_tx_n & rst_eth_rx_n), .q(rx_rst_n)
+  );
 
   handshake_sync #(.WIDTH(80)) u_address_sync (
     .src_clk    (clk_eth_tx),

@@ -126,7 +126,6 @@ unit (`runs/ooc-*.md`).
 | PHY register layout assumed | page select in register 22 and the RGMII delay bits in page 2 register 21, since the PHY part is not named |
 | schedule_reload outside CI | the switch reaches the bus after 208,896 words (`make review-cases`) |
 | Crossing summary's reset-chain rule | the last flop of a reset synchronizer is recognised by its reset net, and a synchronizer stage by its name (chain) or by a D input from such a stage in the same clock, which holds for this netlist |
-| Request FIFO slot toggles sample a commit that rst_eth_rx_n clears at once | the toggles are kept through a reset of clk_eth_rx alone by design, so the crossing summary's clear rule lists these 4 flops on the synthesized netlist and a full-size summary fails on them |
 | Joint unit resets and the clear rule not placed | no full-size run has placed the two-clock unit resets of commit 724ea5f or run the clear rule; the rule was run on the synthesized netlist only, and the 12-cycle bound of a host register access was not derived again for its three-stage synchronizers |
 | SRAM output delay step assumed | 25 ps a step is not confirmed from a Lattice document; the hold closes for any step above 8.9 ps |
 | A clk_ctrl reset loses the records in the log frame buffer uncounted | the GAP record with CAUSE 3 marks it |
