@@ -52,7 +52,7 @@ HOST_TB_DEPS    := tb/unit/host/host_bench.h tb/unit/host/host_bench.cpp model/h
                    model/host/host_port.cpp model/host/host_trace.h model/host/host_trace.cpp
 HOST_WIRE       := $(HOST_BUILD)/wire/obj/Vtb_host
 HOST_PIPE       := $(HOST_BUILD)/pipe/obj/Vtb_host_pipe
-HOST_SCENARIOS  := arp drops behind registers bulk log status-order resets
+HOST_SCENARIOS  := arp drops behind registers bulk log status-order resets receive-reset
 HOST_PIPE_SEEDS := 1 2 3 4
 
 $(HOST_WIRE): $(HOST_RTL) $(HOST_PRIM) tb/unit/host/tb_host.sv tb/unit/host/tb_host.cpp $(HOST_TB_DEPS)
@@ -145,7 +145,9 @@ host-broken-test: $(HOST_PIPE)
 	broken table-query-word host_pipe.sv "s/ : op_table ? 12'd0 : x_address;/ : x_address;/" \
 	  pipe $(HOST_TRACES); \
 	broken log-wait-ack host_log.sv 's/(sending \&\& !sending_ack)/sending/' \
-	  wire +scenario=log
+	  wire +scenario=log; \
+	broken receive-reset-at-once host_core.sv 's/\.rst_n(rst_eth_tx_n), \.d(rst_eth_tx_n \& rst_eth_rx_n)/.rst_n(rst_eth_rx_n), .d(rst_eth_tx_n)/' \
+	  wire +scenario=receive-reset
 
 # ============================================================================
 # Out-of-context timing

@@ -1352,12 +1352,35 @@ void scenario_resets(Session &s) {
     s.compare_state();
 }
 
+// clk_eth_rx reset in the cycle that commits a request. The slot toggle
+// must flip exactly once, so every request is answered once and none needs
+// a retransmission.
+void scenario_receive_reset(Session &s) {
+    for (unsigned cycles = 1; cycles <= 4; ++cycles) {
+        s.where = "clk_eth_rx reset of " + std::to_string(cycles) + " cycles at a commit";
+        s.request(make(uint16_t(cycles), hostport::NOP));
+        uint64_t end = s.bench.eth_cycles + 20000;
+        while (!s.bench.top->probe_frame_commit && s.bench.eth_cycles < end) s.step();
+        if (!s.bench.top->probe_frame_commit) {
+            s.fail("request never committed");
+            return;
+        }
+        s.bench.reset(DOMAIN_RX, cycles);
+        if (!s.drain(40000)) return;
+    }
+    s.where = "requests after the clk_eth_rx resets";
+    s.request(make(7, hostport::TABLE_WRITE, 1u << 16, {0x1234, 0x5678}));
+    s.drain();
+    s.compare_state();
+}
+
 using Scenario = void (*)(Session &);
 
 const std::map<std::string, Scenario> SCENARIOS = {
     {"arp", scenario_arp},         {"drops", scenario_drops},   {"behind", scenario_behind},
     {"registers", scenario_registers}, {"bulk", scenario_bulk}, {"log", scenario_log},
     {"status-order", scenario_status_order}, {"resets", scenario_resets},
+    {"receive-reset", scenario_receive_reset},
 };
 
 Result run_scenario(VerilatedContext *context, unsigned seed, const std::string &name) {

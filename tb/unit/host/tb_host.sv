@@ -56,6 +56,7 @@ module tb_host #(
   output logic [15:0]  probe_last_seq,
   output logic         probe_cache_valid,
   output logic         probe_commit_new,
+  output logic         probe_frame_commit,
   output logic         probe_logging,
   output logic         probe_decode_stall,
   output logic         probe_buffer_stall,
@@ -72,6 +73,7 @@ module tb_host #(
   assign probe_last_seq     = u_host.u_core.u_pipe.last_seq;
   assign probe_cache_valid  = u_host.u_core.u_pipe.cache_valid;
   assign probe_commit_new   = u_host.u_core.u_pipe.commit_new;
+  assign probe_frame_commit = u_host.u_core.commit;
   assign probe_logging      = u_host.u_core.u_log.logging;
   assign probe_decode_stall = u_host.u_core.u_pipe.d_valid && u_host.u_core.u_pipe.x_free &&
                               u_host.u_core.u_pipe.new_ahead;
