@@ -109,3 +109,20 @@ pnr-clear-test: $(CLEAR_DIR)/async.json $(CLEAR_DIR)/sync.json
 	  || { cat $(CLEAR_DIR)/async.txt; echo "FAIL  clear check: sampling flop not reported"; exit 1; }; \
 	  echo "PASS  clear check: unit reset from clk_a fails ($${line#seed 1: }), from a clk_b synchronizer passes"
 
+
+# ============================================================================
+# Asynchronous clears on the synthesized netlist
+# ============================================================================
+# The clear rule is run on the netlist of the whole image before placement,
+# which takes minutes instead of a full-size run. Every finding fails.
+NETLIST_CLEAR     := $(BUILD)/netlist_clear
+NETLIST_CLEAR_IN  ?= $(SYN_DIR)/dp_top.json
+
+.PHONY: netlist-clear-check
+netlist-clear-check: $(NETLIST_CLEAR_IN) flow/quasi_static.py tools/pnr_summary.py \
+                     tools/clear_findings.py
+	@mkdir -p $(NETLIST_CLEAR); rm -f $(NETLIST_CLEAR)/quasi_static.json
+	QUASI_STATIC_JSON=$(NETLIST_CLEAR)/quasi_static.json nextpnr-ecp5 $(DEVICE) --json $< \
+	  --lpf $(LPF) --run flow/quasi_static.py --log $(NETLIST_CLEAR)/nextpnr.log \
+	  > $(NETLIST_CLEAR)/stdout.log 2>&1 || { tail -20 $(NETLIST_CLEAR)/stdout.log; exit 1; }
+	@python3 tools/clear_findings.py $(NETLIST_CLEAR)/quasi_static.json

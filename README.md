@@ -56,6 +56,7 @@ Outside CI:
 | `make review-failing`, `make tb-waiting`, `make model-test-failing` | Cases that fail on parts not built yet, each expected to fail while it is listed below |
 | `make bank-unit-test` | Table banks and swaps against the model, with broken copies |
 | `make host-broken-test`, `make tb-host-broken`, `make tb-ring-broken`, `make tb-phy-broken`, `make tb-sink-broken` | Broken copies that the tests must catch |
+| `make netlist-clear-check` | Clear rule of the crossing check on the synthesized netlist, before placement |
 | `make link-ooc`, `make host-ooc`, `make log-ooc`, `make top-ooc`, `make pixel-ooc` | Out-of-context timing of single units |
 
 `build/` is where every result goes. It can be a symbolic link to a scratch
@@ -126,7 +127,7 @@ unit (`runs/ooc-*.md`).
 | PHY register layout assumed | page select in register 22 and the RGMII delay bits in page 2 register 21, since the PHY part is not named |
 | schedule_reload outside CI | the switch reaches the bus after 208,896 words (`make review-cases`) |
 | Crossing summary's reset-chain rule | the last flop of a reset synchronizer is recognised by its reset net, and a synchronizer stage by its name (chain) or by a D input from such a stage in the same clock, which holds for this netlist |
-| Joint unit resets and the clear rule not placed | no full-size run has placed the two-clock unit resets of commit 724ea5f or run the clear rule; the rule was run on the synthesized netlist only, and the 12-cycle bound of a host register access was not derived again for its three-stage synchronizers |
+| Joint unit resets and the clear rule not placed | no full-size run has placed the two-clock unit resets of commit 724ea5f or run the clear rule; the rule was run on the synthesized netlist only (`make netlist-clear-check`), and the 12-cycle bound of a host register access was not derived again for its three-stage synchronizers |
 | SRAM output delay step assumed | 25 ps a step is not confirmed from a Lattice document; the hold closes for any step above 8.9 ps |
 | A clk_ctrl reset loses the records in the log frame buffer uncounted | the GAP record with CAUSE 3 marks it |
 | Interface budgets are not checked by a tool | nextpnr does not time paths to or from ports; the budgets in `doc/timing.rst` are derived by hand from the timing model |
