@@ -124,6 +124,47 @@ The spread of clk_eth_tx, 143.08 to 155.59 MHz before and 140.49 to 154.51
 MHz after, therefore comes from placement. clk_eth_tx still misses 166 MHz
 on every seed.
 
+## 5. Receive pipeline reset
+
+The receive pipeline's reset synchronizer is now cleared by rst_eth_tx_n
+and takes rst_eth_rx_n on its D input. The run of commit f9ab183 is the
+baseline, and both runs were made on seeds 1 to 6. The logic of both runs
+is given in the following table.
+
+| Run | Commit | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|
+| Before | f9ab183 | 4,155 | 447 | 6,676 | 15 | 8 |
+| After | dade9e8 | 4,163 | 447 | 6,676 | 15 | 8 |
+
+The achieved frequencies in MHz are given in the following table.
+
+| Seed | clk_eth_tx before | clk_eth_tx after | clk_eth_rx before | clk_eth_rx after |
+|---|---|---|---|---|
+| 1 | 147.28 | 135.43 | 163.05 | 148.57 |
+| 2 | 142.17 | 143.35 | 171.88 | 168.61 |
+| 3 | 139.24 | 133.67 | 173.97 | 153.37 |
+| 4 | 141.30 | 140.67 | 175.90 | 168.29 |
+| 5 | 137.99 | 148.57 | 159.24 | 172.62 |
+| 6 | 141.26 | 146.82 | 175.07 | 155.71 |
+
+clk_eth_rx misses 166 MHz on 2 seeds before and on 3 seeds after. No
+worst path of either run passes through the reset synchronizer. On seeds
+1 and 3 after the change, Yosys maps the free slot select of the receive
+pipeline onto a synchronous reset, and the worst path runs from the frame
+state through the outside flag into that flop's LSR:
+
+```
+clk-to-q  0.46  0.46 Source rx_valid_LUT4_B_D_LUT4_Z_B_TRELLIS_FF_Q_1.Q
+logic     0.21  3.28 Source u_rx.outside_LUT4_Z.F
+logic     0.21  6.10 Source u_rx.slot_TRELLIS_FF_Q_1_LSR_LUT4_Z.F
+setup     0.36  6.73 Source u_rx.slot_TRELLIS_FF_Q_1.LSR
+1.44 ns logic, 5.29 ns routing
+```
+
+On seed 6 the same start ends at an LSR of the FCS register. The logic
+of these paths was not changed, and their routing makes up 5.1 to 5.3 ns,
+but clk_eth_rx is not shown to be unharmed by the change.
+
 ## Not checked
 
 The RGMII DDR cells and their I/O timing are not in this run. The full
