@@ -121,7 +121,7 @@ unit (`runs/ooc-*.md`).
 | Pixel formats not in the stream | the pattern unit is not connected to the sequencer, so the stream still carries 8-bit RGB from the palette; no top-level case or full-length case runs another format |
 | Pattern unit above its estimate | 16,287 LUT4 and 58 MULT18X18D against 5,000 LUTs and 12 multipliers (review row P1) |
 | Pixel packing details assumed | YCbCr 4:4:4 and 4:2:2 component order and steering, zero fill at the line end, MSA bytes 33 and 34, the compliance pattern layouts |
-| Host port short of the out-of-context margin | clk_eth_tx 140.5 to 154.5 MHz alone against 166, mostly on the request pipeline (`runs/ooc-host.md`) |
+| Host port short of the out-of-context margin | clk_eth_tx 133.7 to 148.6 MHz alone against 166, mostly on the request pipeline, and clk_eth_rx 148.6 to 172.6 MHz, below 166 on 3 of 6 seeds in the receive pipeline (`runs/ooc-host.md`) |
 | Stream sequencer close to its out-of-context aim | 94.1 MHz on one seed against 90 (`runs/ooc-link.md`) |
 | Transfer-unit hand-off fault seen only by the sequencer test | top-level cases rarely leave 3 or more clocks between advances |
 | PHY register layout assumed | page select in register 22 and the RGMII delay bits in page 2 register 21, since the PHY part is not named |
