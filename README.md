@@ -56,6 +56,7 @@ Outside CI:
 | `make review-failing`, `make tb-waiting`, `make model-test-failing` | Cases that fail on parts not built yet, each expected to fail while it is listed below |
 | `make bank-unit-test` | Table banks and swaps against the model, with broken copies |
 | `make host-broken-test`, `make tb-host-broken`, `make tb-ring-broken`, `make tb-phy-broken`, `make tb-sink-broken` | Broken copies that the tests must catch |
+| `make netlist-clear-check` | Clear rule of the crossing check on the synthesized netlist, before placement |
 | `make link-ooc`, `make host-ooc`, `make log-ooc`, `make top-ooc`, `make pixel-ooc` | Out-of-context timing of single units |
 
 `build/` is where every result goes. It can be a symbolic link to a scratch
@@ -120,14 +121,13 @@ unit (`runs/ooc-*.md`).
 | Pixel formats not in the stream | the pattern unit is not connected to the sequencer, so the stream still carries 8-bit RGB from the palette; no top-level case or full-length case runs another format |
 | Pattern unit above its estimate | 16,287 LUT4 and 58 MULT18X18D against 5,000 LUTs and 12 multipliers (review row P1) |
 | Pixel packing details assumed | YCbCr 4:4:4 and 4:2:2 component order and steering, zero fill at the line end, MSA bytes 33 and 34, the compliance pattern layouts |
-| Host port short of the out-of-context margin | clk_eth_tx 140.5 to 154.5 MHz alone against 166, mostly on the request pipeline (`runs/ooc-host.md`) |
+| Host port short of the out-of-context margin | clk_eth_tx 133.7 to 148.6 MHz alone against 166, mostly on the request pipeline, and clk_eth_rx 148.6 to 172.6 MHz, below 166 on 3 of 6 seeds in the receive pipeline (`runs/ooc-host.md`) |
 | Stream sequencer close to its out-of-context aim | 94.1 MHz on one seed against 90 (`runs/ooc-link.md`) |
 | Transfer-unit hand-off fault seen only by the sequencer test | top-level cases rarely leave 3 or more clocks between advances |
 | PHY register layout assumed | page select in register 22 and the RGMII delay bits in page 2 register 21, since the PHY part is not named |
 | schedule_reload outside CI | the switch reaches the bus after 208,896 words (`make review-cases`) |
 | Crossing summary's reset-chain rule | the last flop of a reset synchronizer is recognised by its reset net, and a synchronizer stage by its name (chain) or by a D input from such a stage in the same clock, which holds for this netlist |
-| Request FIFO slot toggles sample a commit that rst_eth_rx_n clears at once | the toggles are kept through a reset of clk_eth_rx alone by design, so the crossing summary's clear rule lists these 4 flops on the synthesized netlist and a full-size summary fails on them |
-| Joint unit resets and the clear rule not placed | no full-size run has placed the two-clock unit resets of commit 724ea5f or run the clear rule; the rule was run on the synthesized netlist only, and the 12-cycle bound of a host register access was not derived again for its three-stage synchronizers |
+| Joint unit resets and the clear rule not placed | no full-size run has placed the two-clock unit resets of commit 724ea5f or run the clear rule; the rule was run on the synthesized netlist only (`make netlist-clear-check`), and the 12-cycle bound of a host register access was not derived again for its three-stage synchronizers |
 | SRAM output delay step assumed | 25 ps a step is not confirmed from a Lattice document; the hold closes for any step above 8.9 ps |
 | A clk_ctrl reset loses the records in the log frame buffer uncounted | the GAP record with CAUSE 3 marks it |
 | Interface budgets are not checked by a tool | nextpnr does not time paths to or from ports; the budgets in `doc/timing.rst` are derived by hand from the timing model |
