@@ -26,6 +26,7 @@
 #define REG_PHY_STATUS      0x04Bu
 
 #define STATUS_LINK_UP      (1u << 2)
+#define STATUS_STREAM       (1u << 6)
 #define STATUS_LOSS_SEEN    (1u << 7)
 
 #define LINK_CFG_RATE       0x3u

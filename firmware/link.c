@@ -371,8 +371,8 @@ void link_report(void)
   REG(REG_LINK_RESULT) = value;
 }
 
-/* A running link is stopped before it is trained again, whoever drove it,
-   so that its stream resumes from a checkpoint instead of going on from a
+/* A running stream is stopped before the link is trained again, whoever
+   drove it, so that it resumes from a checkpoint instead of going on from a
    pause. Under AUTO the command is set to HOLD before AUTO is cleared, so the
    link stops here and not on the pause that a later command would make. */
 static int stop_running_link(void)
@@ -380,7 +380,7 @@ static int stop_running_link(void)
   uint32_t config = REG(REG_LINK_CFG);
   uint32_t start = TIME_US;
 
-  if (!(REG(REG_STATUS) & STATUS_LINK_UP))
+  if ((REG(REG_STATUS) & (STATUS_LINK_UP | STATUS_STREAM)) != (STATUS_LINK_UP | STATUS_STREAM))
     return RESULT_OK;
   set_command(LINK_HOLD);
   if (config & LINK_CFG_AUTO)

@@ -295,11 +295,11 @@ Every training begins with the steps of the following table.
 ==== ===============================================================================
 Step Action
 ==== ===============================================================================
-0    When STATUS.LINK_UP is set, LINK_CMD is set to HOLD (7), LINK_CFG is
-     written with AUTO clear and RATE and FEC unchanged when AUTO is set, and
-     the firmware waits up to 1 ms
-     for LINK_UP to fall. The link then stops as after a loss, and the stream
-     after the training resumes from a checkpoint.
+0    When STATUS.LINK_UP and STATUS.STREAM are set, LINK_CMD is set to HOLD (7),
+     LINK_CFG is written with AUTO clear and RATE and FEC unchanged when AUTO is
+     set, and the firmware waits up to 1 ms for LINK_UP to fall. The link then
+     stops as after a loss, and the stream after the training resumes from a
+     checkpoint.
 1    LINK_CMD is set to ALIGN. When AUTO is set, LINK_CFG is then written with AUTO
      clear and RATE and FEC unchanged, so the sequencer goes straight to ALIGN.
 2    The firmware waits up to 100 ms for STATUS.LINK_UP, writes CARD_CTRL.REALIGN

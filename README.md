@@ -129,6 +129,13 @@ unit (`runs/ooc-*.md`).
 | Crossing summary's reset-chain rule | the last flop of a reset synchronizer is recognised by its reset net, and a synchronizer stage by its name (chain) or by a D input from such a stage in the same clock, which holds for this netlist |
 | Joint unit resets and the clear rule not placed | no full-size run has placed the two-clock unit resets of commit 724ea5f or run the clear rule; the rule was run on the synthesized netlist only (`make netlist-clear-check`), and the 12-cycle bound of a host register access was not derived again for its three-stage synchronizers |
 | SRAM output delay step assumed | 25 ps a step is not confirmed from a Lattice document; the hold closes for any step above 8.9 ps |
+| A record that arrives while a swap acknowledgement is sent waits a little over 100 us | the log timer starts when the record enters the frame buffer, after the acknowledgement frame; the testbench's frame-wait check allows 116.2 us and has no lower bound |
+| The testbench's resume model does not know that a checkpoint reaches the ring four clk_core cycles after its block start | `plug_auto_pause` runs its card at -70 ppm, because at +25 ppm the stop falls in that window and the design restarts one checkpoint earlier than the model |
+| Reset-crossing and RUN cases cover less than the rule | `path_reset_upload` clears RUN after an upload and stops the link during one, but never clears RUN mid-injection, so a torn injection is caught only by the path reset assertion; `rerun_new_list` judges list B by its log records and does not compare the stream with the model; `auto_clear_loss` cannot see CARD_CTRL.REALIGN, since the testbench has no card on SPI |
+| Marks after RUN is set again | a record of the cleared list that reaches clk_ctrl after RUN is set again, within the lane pipeline depth, can write an old key into a mark; the marks cross to clk_core as static values without synchronization |
+| A lost swap report is not read before the core reset | a resume then rebuilds the resumed frame from the old bank and takes the swap at the next frame start |
+| Loss flag corner cases | a reset of clk_sram alone clears a held loss flag (only the testbench can force it), and a loss within a few clk_sram cycles of a stop that link control commands can leave LOSS_SEEN clear while the link still stops |
+| Skew fill length fixed | the first eleven words after a release are written as fill to cover the lane pipeline; the unit test catches too few words, not too many |
 | A clk_ctrl reset loses the records in the log frame buffer uncounted | the GAP record with CAUSE 3 marks it |
 | Interface budgets are not checked by a tool | nextpnr does not time paths to or from ports; the budgets in `doc/timing.rst` are derived by hand from the timing model |
 | 128b/132b builder above its estimate | 7,306 LUT4 against 6,000 (`runs/ooc-uhbr.md`) |
