@@ -160,11 +160,13 @@ for name, cell in pairs(ctx.cells):
                    live(ports.get("Q")), bool(SYNC_STAGE.search(name)))
 
 # Synchronizer stages: flops named as a chain, and a flop of the same clock
-# whose D input is the Q of one, which packing names after its output.
+# whose D input is the Q of one, which packing names after its output. A
+# packed flop fed straight from another flop takes its data on M, not DI.
 data_of = {}
 for name, cell in pairs(ctx.cells):
     if cell.type == "TRELLIS_FF":
-        data_of[name] = live({port: value.net for port, value in pairs(cell.ports)}.get("DI"))
+        ports = {port: value.net for port, value in pairs(cell.ports)}
+        data_of[name] = live(ports.get("DI")) or live(ports.get("M"))
 
 
 def driving_flop(net):
