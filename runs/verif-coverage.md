@@ -13,6 +13,7 @@ The runs are given in the following table.
 | c40b6a0 | 36, with the resume case | 4,286 of 4,589 (93.4%) | passes |
 | cb7e95e | 46, with the sink cases on AUX and HPD | 4,413 of 4,592 (96.1%) | passes |
 | 1c77600 | 72, with the review, resume, transfer-unit, PHY and sink cases; swap_then_reseat and uhbr_clock_resume left out because they fail | 4,625 of 4,795 (96.5%) | passes |
+| 0682346 | 84, with the cases of the top-level defect mends; swap_then_reseat and uhbr_clock_resume left out because they fail | 4,697 of 4,863 (96.6%) | passes |
 
 The run at commit c40b6a0 took 138 s of wall time with eight jobs beside a CI run. checkpoint_ring.sv, which came with the resume, is at 97.9%.
 
@@ -22,6 +23,13 @@ The run at commit 1c77600 ran all 72 cases side by side beside a CI run and
 a full-length run. The pattern unit of the pixel formats is not part of
 dp_top yet, so its files are not counted. The least covered files are
 link_ctrl.sv (72.7%), link_sequencer.sv (80.8%) and cpu_core.sv (83.1%).
+
+The run at commit 0682346, whose RTL and firmware are those of commit
+8d17253 placed by run 15, used `COV_CASES` without the two failing cases and
+took 3 min 36 s. The plain target fails on those two cases as it must
+(`FAIL  coverage: 2 cases failed`). joint_reset.sv is at 100%, and the least
+covered files are link_ctrl.sv (77.7%), link_sequencer.sv (79.0%) and
+cpu_core.sv (83.1%).
 
 ```
 rtl/host/mdio_master.sv             84      84   100.0%

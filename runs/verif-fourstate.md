@@ -7,9 +7,13 @@ At commit d87c17d the run failed on one port, as described below. At commits 5f3
 ```
 PASS  fourstate: 33795 checks, every output known from 64 oscillator cycles after reset_n to 2000 core cycles after link up
 PASS  fourstate: 33899 checks, every output known from 64 oscillator cycles after reset_n to 2000 core cycles after link up
+PASS  fourstate: 34036 checks, every output known from 64 oscillator cycles after reset_n to 2000 core cycles after link up
 ```
 
-The second line is the run of commit 1c77600.
+The second line is the run of commit 1c77600. The third is the run of
+commit 0682346, with the two-clock unit resets, the held loss flag, the
+pause stop and the skew fill in; its RTL and firmware are those of commit
+8d17253, which run 15 placed. The target took 6 min 15 s.
 
 The run of commit d87c17d:
 

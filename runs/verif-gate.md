@@ -15,6 +15,16 @@ flow are those of 1c77600.
 gate PASS  top fec_on                   6041 words, 93734 codes, 11 faults seen, 13.0 s
 ```
 
+At commit 0682346, with the two-clock unit resets, the held loss flag, the
+pause stop, the skew fill and the frozen counters in, fec_on passes on the
+netlist. Its RTL and firmware are those of commit 8d17253, which run 15
+placed, and the target took 20 min 48 s beside a coverage and a
+place-and-route run.
+
+```
+gate PASS  top fec_on                   6040 words, 93734 codes, 11 faults seen, 24.3 s
+```
+
 The RTL run of the same case reports the same 6,041 words, 93,734 codes and 11 faults in 1.2 s. The whole target took 20 min from a clean checkout of commit 5f3b194 beside other jobs, most of it synthesis and the Verilator build of the netlist. It is therefore run outside CI.
 
 ## Cell models
