@@ -206,7 +206,11 @@ once for a whole REG_WRITE before its first word, and a check of each word
 would drop part of a request that the port has already accepted.
 
 Host register requests cross from clk_eth_tx by a req/ack handshake and
-take at most 12 clk_ctrl cycles each. Link status is read from snapshots in
+take at most 12 clk_ctrl cycles each. The request toggle takes up to three
+clk_ctrl cycles through its synchronizer, the access starts in the next,
+the register file answers the host first in the cycle after, the answer
+toggle follows a cycle later and takes three clk_eth_tx cycles back, which
+is at most 8 clk_ctrl cycles. Link status is read from snapshots in
 clk_ctrl, so no read waits for a link clock.
 
 Host Messages

@@ -126,8 +126,7 @@ unit (`runs/ooc-*.md`).
 | Transfer-unit hand-off fault seen only by the sequencer test | top-level cases rarely leave 3 or more clocks between advances |
 | PHY register layout assumed | page select in register 22 and the RGMII delay bits in page 2 register 21, since the PHY part is not named |
 | schedule_reload outside CI | the switch reaches the bus after 208,896 words (`make review-cases`) |
-| Crossing summary's reset-chain rule | the last flop of a reset synchronizer is recognised by its reset net, and a synchronizer stage by its name (chain) or by a D input from such a stage in the same clock, which holds for this netlist |
-| Joint unit resets and the clear rule not placed | no full-size run has placed the two-clock unit resets of commit 724ea5f or run the clear rule; the rule was run on the synthesized netlist only (`make netlist-clear-check`), and the 12-cycle bound of a host register access was not derived again for its three-stage synchronizers |
+| Crossing summary's reset-chain and clear rules are heuristics | the last flop of a reset synchronizer is recognised by its reset net, and a synchronizer stage by its name (chain) or by a data input (DI, or M after packing) from such a stage in the same clock, which holds for this netlist; the clear rule flags samplers in the clearing flop's own clock only, counts flops without an asynchronous reset as cleared, and cannot tell that a reset asserts only together with another |
 | SRAM output delay step assumed | 25 ps a step is not confirmed from a Lattice document; the hold closes for any step above 8.9 ps |
 | A record that arrives while a swap acknowledgement is sent waits a little over 100 us | the log timer starts when the record enters the frame buffer, after the acknowledgement frame; the testbench's frame-wait check allows 116.2 us and has no lower bound |
 | The testbench's resume model does not know that a checkpoint reaches the ring four clk_core cycles after its block start | `plug_auto_pause` runs its card at -70 ppm, because at +25 ppm the stop falls in that window and the design restarts one checkpoint earlier than the model |
