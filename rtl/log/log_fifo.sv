@@ -90,6 +90,8 @@ module log_fifo #(
   logic [31:0]  delivered_lost;
   logic [A:0]   written_reports;
   logic [A:0]   delivered_reports;
+  logic [31:0]  captured_lost;
+  logic [A:0]   captured_reports;
 
   sync_bits #(.WIDTH(A + 1)) u_rd_gray_sync (
     .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(wr_rd_gray)
@@ -135,8 +137,10 @@ module log_fifo #(
       flush_valid     <= 1'b0;
       flush_count     <= '0;
       flush_lost      <= '0;
-      written_lost    <= '0;
-      written_reports <= '0;
+      written_lost     <= '0;
+      written_reports  <= '0;
+      captured_lost    <= '0;
+      captured_reports <= '0;
     end else begin
       state       <= state_next;
       flush_valid <= 1'b0;
@@ -148,12 +152,18 @@ module log_fifo #(
       wr_open <= state_next != W_CLOSED;
 
       // The delivered sums have been still since the read port closed, at
-      // least SETTLE clocks ago, so they are sampled without a synchronizer.
+      // least SETTLE clocks ago, so they are sampled without a synchronizer,
+      // into plain registers first, so that the crossing carries no logic.
+      if (state == W_CAPTURE) begin
+        captured_lost    <= delivered_lost;
+        captured_reports <= delivered_reports;
+      end
+
       if (state == W_CAPTURE && state_next == W_CLOSED) begin
         flush_valid     <= 1'b1;
         flush_count     <= wr_binary - to_binary(wr_rd_gray)
-                           - (written_reports - delivered_reports);
-        flush_lost      <= written_lost - delivered_lost;
+                           - (written_reports - captured_reports);
+        flush_lost      <= written_lost - captured_lost;
         written_lost    <= '0;
         written_reports <= '0;
         wr_binary       <= '0;

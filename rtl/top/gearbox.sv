@@ -191,8 +191,9 @@ module gearbox #(
   assign gear_pop = pop;
   assign gear_tag = head_tag;
 
-  // The totals count at the read, on the same edge as the event log, so
-  // that a clock stop leaves them equal to the log's confirmations.
+  // The totals count from the registered confirmations, a clock after the
+  // read, so that the read's enable reaches only the confirmation flops.
+  // A clock stop can leave one confirmation pending, which the freeze adds.
   logic [3:0][31:0] confirm_total;
   logic [3:0][31:0] applied_total;
 
@@ -208,10 +209,8 @@ module gearbox #(
         confirm_valid[lane]   <= pop & head_tag[lane].valid;
         confirm_applied[lane] <= pop & head_tag[lane].valid & head_tag[lane].applied;
         confirm_id[lane]      <= head_tag[lane].id;
-        if (pop && head_tag[lane].valid)
-          confirm_total[lane] <= confirm_total[lane] + 1'b1;
-        if (pop && head_tag[lane].valid && head_tag[lane].applied)
-          applied_total[lane] <= applied_total[lane] + 1'b1;
+        if (confirm_valid[lane])   confirm_total[lane] <= confirm_total[lane] + 1'b1;
+        if (confirm_applied[lane]) applied_total[lane] <= applied_total[lane] + 1'b1;
       end
     end
   end
@@ -221,8 +220,8 @@ module gearbox #(
   // ==========================================================================
   // Snapshots run freely while clk_gear runs. The last one to leave before
   // a stop can miss the last confirmations, so count_freeze reads the
-  // totals once more, directly. It comes long after clk_gear has stopped,
-  // and the totals are then static. A gear domain in reset holds the
+  // totals and the pending confirmations once more, directly. It comes long
+  // after clk_gear has stopped, and both are then static. A gear domain in reset holds the
   // handshake in reset too, and snapshot_valid low then keeps the copies.
   logic [3:0][31:0] snapshot_confirm;
   logic [3:0][31:0] snapshot_applied;
@@ -251,8 +250,10 @@ module gearbox #(
 
   always_ff @(posedge clk_ctrl)
     if (count_freeze) begin
-      frozen_confirm <= confirm_total;
-      frozen_applied <= applied_total;
+      for (int lane = 0; lane < 4; lane++) begin
+        frozen_confirm[lane] <= confirm_total[lane] + 32'(confirm_valid[lane]);
+        frozen_applied[lane] <= applied_total[lane] + 32'(confirm_applied[lane]);
+      end
     end
 
   assign count_update  = snapshot_update || frozen_update;
