@@ -14,6 +14,7 @@ The runs are given in the following table.
 | cb7e95e | 46, with the sink cases on AUX and HPD | 4,413 of 4,592 (96.1%) | passes |
 | 1c77600 | 72, with the review, resume, transfer-unit, PHY and sink cases; swap_then_reseat and uhbr_clock_resume left out because they fail | 4,625 of 4,795 (96.5%) | passes |
 | 0682346 | 84, with the cases of the top-level defect mends; swap_then_reseat and uhbr_clock_resume left out because they fail | 4,697 of 4,863 (96.6%) | passes |
+| 7940127 | the same 84 | 4,701 of 4,867 (96.6%) | passes |
 
 The run at commit c40b6a0 took 138 s of wall time with eight jobs beside a CI run. checkpoint_ring.sv, which came with the resume, is at 97.9%.
 
@@ -37,6 +38,14 @@ rtl/top/checkpoint_ring.sv         140     143    97.9%
 rtl/top/link_ctrl.sv                80     110    72.7%
 total                             4625    4795    96.5%
 PASS  coverage 96.5% of 4795 RTL lines, threshold 90%
+```
+
+The run at commit 7940127, placed by run 16, took 4 min 39 s with the same
+case list and gives 4,701 of 4,867 lines (96.6%).
+
+```
+total                             4701    4867    96.6%
+PASS  coverage 96.6% of 4867 RTL lines, threshold 90%
 ```
 
 ```

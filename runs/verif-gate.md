@@ -25,6 +25,12 @@ place-and-route run.
 gate PASS  top fec_on                   6040 words, 93734 codes, 11 faults seen, 24.3 s
 ```
 
+At commit 7940127, placed by run 16, it passes again.
+
+```
+gate PASS  top fec_on                   6040 words, 93734 codes, 11 faults seen, 21.2 s
+```
+
 The RTL run of the same case reports the same 6,041 words, 93,734 codes and 11 faults in 1.2 s. The whole target took 20 min from a clean checkout of commit 5f3b194 beside other jobs, most of it synthesis and the Verilator build of the netlist. It is therefore run outside CI.
 
 ## Cell models
