@@ -48,3 +48,6 @@ so the last stage of such a synchronizer, which packing names after its
 output, was not recognised as a stage and the buffer's reset was not traced
 back to the power-on reset. The rule now reads M as well. On the same
 packed netlist it then lists only the four slot toggles.
+
+No placement picture of this run was kept; its build folder was removed
+before the record was written. Runs 15 and 16 have theirs.
