@@ -66,9 +66,8 @@ Step Action                                                            Bound
 2    Link control waits until the write pointers of the confirmation,  16 clk_ctrl
      issue and checkpoint FIFOs have reached clk_ctrl, then reads the  cycles
      frozen word count and the CONFIRM and APPLIED totals of the gear
-     side, the frozen stream position of the core, and the core's
-     frozen swap report and stream-start count, so no swap
-     acknowledgement is lost at the stop.
+     side and the frozen stream position of the core. The swap report
+     and stream-start count are not read (section *Table Banks*).
 3    The record builder drains those FIFOs to their frozen write       at most 64
      pointers. Every confirmation is paired and logged, and so is      records
      every retired entry ahead of its lane's first issue entry

@@ -600,7 +600,8 @@ Rule cleared              Counterexample                                        
 ========================= ======================================================== ============================================
 Swap report read before   The swap at frame 0 was lost with the core reset, and    Link control reads the core's frozen swap
 the core reset            the resume restarted at a checkpoint holding bank 1      report and stream starts before it asserts
-                          while clk_ctrl still held bank 0 with the swap pending   the core reset
+                          while clk_ctrl still held bank 0 with the swap pending   the core reset. The RTL does not build
+                                                                                   this step (section *Table Banks*).
 Refuse while settling     Bank 0 was rewritten after the swap to bank 1 was        Both banks stay refused until every
                           reported, and a reseat resumed at a checkpoint that      checkpoint in the ring holds the new bank
                           still held bank 0

@@ -183,13 +183,12 @@ low while clk_eth_tx or clk_ctrl is in reset.
 Core reset and resume
 ---------------------
 
-A card clock loss does not change the bank state in clk_ctrl. After clk_core
-has stopped, link control reads the core's frozen swap report and its
-stream starts, together with the frozen stream position, before it asserts
-the core reset. The source registers keep their values while clk_core is
-stopped, so this needs no core clock. Without this step a swap taken just
-before the loss would stay pending in clk_ctrl while the ring already holds
-the new bank, and the core would take it a second time after the restart.
+A card clock loss does not change the bank state in clk_ctrl. Link control
+does not read the core's swap report and stream-start count before it
+asserts the core reset, so a report still in the crossing at that moment is
+lost with the crossing's reset. A lost swap report leaves the swap pending,
+and the core takes it again after the restart as given in the table
+below. A lost stream start is missing from STREAMS.
 
 The core's bank select and pending swap are reset with the core. At the
 release of the core reset, the core is loaded as given in the following
@@ -221,12 +220,6 @@ follows.
 Table writes go on during a card clock stop, because the write ports sit in
 clk_eth_tx. The host can load the other bank while the card is reseated, and
 the stream resumes on the bank that its checkpoint holds.
-
-The RTL does not read the frozen reports before the core reset, so a report
-still in the crossing when the core reset is asserted is lost with the
-crossing's reset. A lost swap report leaves the swap pending, and the core
-takes it again after the restart as given in the table. A lost stream start
-is missing from STREAMS.
 
 A stop that link control commands ends the stream, and the next stream is
 fresh. Link control first takes every report left in the core crossing and
