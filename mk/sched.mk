@@ -14,7 +14,7 @@ COMMON_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/joint_
 SCHED_RTL := rtl/dp_pkg.sv rtl/sched/sched_pkg.sv $(COMMON_RTL) tb/prim/DELAYG.sv \
              rtl/sched/sram_ctrl.sv rtl/sched/sched_config.sv rtl/sched/sched_prefetch.sv \
              rtl/sched/sched_credit_pipe.sv rtl/sched/sched_lane.sv rtl/sched/sched_path.sv \
-             rtl/sched/sched_top.sv
+             rtl/sched/sched_marks.sv rtl/sched/sched_top.sv
 
 TB_FLAGS := --binary --timing -j 0 -Wno-fatal -Wno-TIMESCALEMOD -Wno-BLKSEQ -Wno-WIDTH \
             -Wno-IMPLICITSTATIC -Wno-ZERODLY
@@ -30,7 +30,8 @@ common-lint:
 	done
 
 sched-lint: common-lint
-	@for top in sram_ctrl sched_config sched_prefetch sched_credit_pipe sched_lane sched_path sched_top; do \
+	@for top in sram_ctrl sched_config sched_prefetch sched_credit_pipe sched_lane sched_path sched_marks \
+	             sched_top; do \
 	  echo "lint $$top"; \
 	  $(VERILATOR) --lint-only -Wall --top-module $$top rtl/sched/lint.vlt $(SCHED_RTL) > /dev/null; \
 	done

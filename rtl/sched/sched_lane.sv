@@ -15,7 +15,7 @@ module sched_lane #(
   input  dp_pkg::link_state_t      state,
   input  logic                     step,
 
-  // Restart point, static from clk_ctrl
+  // Restart point, static from clk_ctrl, and the mark copy in clk_core
   input  logic [47:0]              restart_position,
   input  sched_pkg::fetch_key_t    restart_key,
   input  sched_pkg::fetch_key_t    mark_key,
@@ -193,7 +193,7 @@ module sched_lane #(
   // The head's iteration is the previous one or the one after, so the
   // previous iteration is compared with the mark's and with the one before
   // it in parallel with the index compares, and the wrap picks the result.
-  // The mark is static while the core runs.
+  // The mark changes only while the path is in reset.
   logic [31:0] mark_before;
   logic        mark_after_first;
 

@@ -35,6 +35,10 @@ module sched_top #(
   input  logic                            log_taken_half,
   input  logic                            log_idle,
 
+  // Marks of the logged records, clk_ctrl
+  input  sched_pkg::fetch_key_t [3:0]     mark_key,
+  output logic                            mark_void,
+
   // Host write port, clk_sram
   input  logic                            host_write_req,
   input  logic [19:0]                     host_write_addr,
@@ -61,7 +65,6 @@ module sched_top #(
   input  logic                            step,
   input  logic [47:0]                     restart_position,
   input  sched_pkg::fetch_key_t           restart_key,
-  input  sched_pkg::fetch_key_t [3:0]     mark_key,
   output dp_pkg::uhbr_inj_t [3:0]         inj,
   output sched_pkg::sched_retire_t [3:0]  retire,
   input  logic [3:0]                      retire_ready,
@@ -143,10 +146,14 @@ module sched_top #(
   // sides, and the list then restarts from its first event. Each side
   // enters reset on its own clock edge, or at once with its domain reset,
   // because the SRAM controller and the lane engines sample the path and
-  // are not reset with it.
-  logic run_sram;
-  logic path_sram_rst_n;
-  logic path_core_rst_n;
+  // are not reset with it. The clk_core side holds the reset until the
+  // lanes' mark copies have been loaded.
+  logic                        run_sram;
+  logic                        path_sram_rst_n;
+  logic                        path_core_rst_n;
+  logic                        path_hold;
+  logic                        path_peer_reset;
+  sched_pkg::fetch_key_t [3:0] lane_mark;
 
   always_ff @(posedge clk_sram or negedge rst_sram_n) begin
     if (!rst_sram_n) run_sram <= 1'b0;
@@ -161,9 +168,27 @@ module sched_top #(
     .a_peer_reset(),
     .b_clk       (clk_core),
     .b_rst_n     (rst_core_n),
-    .b_request   (1'b0),
+    .b_request   (path_hold),
     .b_unit_rst_n(path_core_rst_n),
-    .b_peer_reset()
+    .b_peer_reset(path_peer_reset)
+  );
+
+  // ==========================================================================
+  // Lane marks
+  // ==========================================================================
+  sched_marks u_marks (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .path_core_rst_n(path_core_rst_n),
+    .peer_reset     (path_peer_reset),
+    .hold_path      (path_hold),
+    .lane_mark      (lane_mark),
+    .clk_ctrl       (clk_ctrl),
+    .rst_ctrl_n     (rst_ctrl_n),
+    .schedule_run   (cfg_run),
+    .log_idle       (log_idle),
+    .logged_mark    (mark_key),
+    .mark_void      (mark_void)
   );
 
   // ==========================================================================
@@ -370,7 +395,7 @@ module sched_top #(
     .step           (step),
     .restart_position(restart_position),
     .restart_key    (restart_key),
-    .mark_key       (mark_key),
+    .mark_key       (lane_mark),
     .inj            (inj),
     .retire         (retire),
     .retire_ready   (retire_ready),

@@ -34,6 +34,7 @@ module checkpoint_ring
   input  logic [47:0]           stop_position,
   input  logic [3:0]            logged_valid,
   input  fetch_key_t [3:0]      logged_key,
+  input  logic                  mark_void,
   output logic                  ring_write,
   output logic                  scanning,
   output logic                  resume_valid,
@@ -54,6 +55,8 @@ module checkpoint_ring
   output logic                  restart_resume,
   output logic [47:0]           restart_position,
   output fetch_key_t            restart_key,
+
+  // Logged marks, loaded into the lanes at a path reset
   output fetch_key_t [3:0]      mark_key
 );
 
@@ -279,15 +282,22 @@ module checkpoint_ring
   // is the highest and needs no compare. A position would not do, because
   // an event listed after another can lie below it and retire LATE.
   //
+  // These marks move with every logged record while the core runs. The
+  // lanes use copies of them, which the schedule path loads while it is in
+  // reset and only once every entry issued before that reset is logged.
+  //
   // RUN cleared flushes the schedule, and RUN set again starts the list
   // afresh with keys from 0/0, so the marks are void while RUN is clear.
+  // Records of the cleared list can still arrive after RUN is set again,
+  // so the marks are voided once more with the load that follows the
+  // clear (mark_void), when the last of those records has been logged.
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
       mark_key <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++)
-        if ((core_start && !restart_resume) || !schedule_run) mark_key[lane].valid <= 1'b0;
-        else if (logged_valid[lane])                           mark_key[lane] <= logged_key[lane];
+        if ((core_start && !restart_resume) || !schedule_run || mark_void) mark_key[lane].valid <= 1'b0;
+        else if (logged_valid[lane])                                        mark_key[lane] <= logged_key[lane];
     end
   end
 

@@ -428,6 +428,7 @@ module dp_top #(
   logic [47:0]                    restart_position;
   sched_pkg::fetch_key_t          restart_key;
   sched_pkg::fetch_key_t [3:0]    mark_key;
+  logic                           mark_void;
   logic [31:0]                    resume_frame;
   logic [11:0]                    resume_line;
   logic [15:0]                    resume_slot;
@@ -456,6 +457,8 @@ module dp_top #(
     .log_taken         (issue_taken),
     .log_taken_half    (issue_taken_half),
     .log_idle          (issue_idle),
+    .mark_key          (mark_key),
+    .mark_void         (mark_void),
     .clk_sram          (clk_sram),
     .rst_sram_n        (rst_sram_n),
     .host_write_req    (sram_write_req),
@@ -481,7 +484,6 @@ module dp_top #(
     .step              (step),
     .restart_position  (restart_position),
     .restart_key       (restart_key),
-    .mark_key          (mark_key),
     .inj               (sched_inj),
     .retire            (retire),
     .retire_ready      (issue_ready),
@@ -809,8 +811,10 @@ module dp_top #(
   // ==========================================================================
   // Checkpoints and the resume point
   // ==========================================================================
-  // The restart point and the marks are static while the core runs, because
-  // they change only when a stop has been drained.
+  // The restart position is static while the core runs, because it changes
+  // only when a stop has been drained, and the restart key is void from RUN
+  // cleared on. The marks move with every logged record, and the schedule
+  // path loads its own copies of them by a handshake while it is in reset.
   checkpoint_ring u_checkpoints (
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
@@ -836,6 +840,7 @@ module dp_top #(
     .stop_position        (stop_position),
     .logged_valid         (logged_valid),
     .logged_key           (logged_key),
+    .mark_void            (mark_void),
     .ring_write           (),
     .scanning             (),
     .resume_valid         (),

@@ -100,6 +100,7 @@ module tb_sched;
   logic [47:0]           restart_position = '0;
   fetch_key_t            restart_key      = '0;
   fetch_key_t [3:0]      mark_key         = '0;
+  logic                  mark_void;
   logic                  keys_live;
   fetch_key_t [3:0]      head_key;
   fetch_key_t [3:0]      last_key;
