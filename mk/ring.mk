@@ -4,16 +4,26 @@
 
 RING_DIR := $(BUILD)/ring
 
-# Each copy changes one line of one RTL file and must fail its case with the
-# given message. seek_key switches the restart key with the core start, so
-# it moves while the prefetch seeks. position_mark compares the mark with
+# Each copy changes one or two lines of one RTL file and must fail its case
+# with the given message. seek_key switches the restart key with a copy of
+# the core start 25 clk_ctrl cycles late, so it moves while the prefetch
+# seeks, which waits for the lanes' mark load. position_mark compares the mark with
 # the head's position, as the marks were held before they became keys.
 # mark_wrap drops the guard for a mark in iteration 0, marker_delay marks
 # the resume one word late, and resume_lost never writes the RESUME record,
-# so every record of the resumed run comes ahead of it.
-RING_BROKEN := seek_key position_mark mark_wrap marker_delay resume_lost
+# so every record of the resumed run comes ahead of it. mark_live gives the
+# lanes the marks in clk_ctrl instead of their copies, and mark_early answers
+# a mark load without waiting for the issue FIFOs to drain.
+#
+# A case named with RING_VARY runs as a copy edited by that sed script.
+# mark_early needs an issue entry still unlogged at the load request, so its
+# copy skews lane 0 by 856 symbols and resets clk_sram for 20 cycles just
+# after an event of lane 0. The intact design fails that copy too, with the
+# plays that fall due during the longer wait retired LATE, which the case
+# does not expect, but never with the message of mark_early.
+RING_BROKEN := seek_key position_mark mark_wrap marker_delay resume_lost mark_live mark_early
 
-RING_EDIT_seek_key      := rtl/top/checkpoint_ring.sv:s/assign restart_key      = (restart_resume \&\& chosen.key.valid)/assign restart_key      = (restart_resume \&\& chosen.key.valid \&\& core_running)/
+RING_EDIT_seek_key      := rtl/top/checkpoint_ring.sv:s/assign restart_key      = (restart_resume \&\& chosen.key.valid)/assign restart_key      = (restart_resume \&\& chosen.key.valid \&\& core_running)/; s/sync_bits u_core_sync (/sync_bits \#(.STAGES(25)) u_core_sync (/
 RING_CASE_seek_key      := reseat_frame_start
 RING_FAIL_seek_key      := restart key changed
 
@@ -33,6 +43,15 @@ RING_EDIT_resume_lost   := rtl/log/log_builder.sv:s/assign resume_due = resume_w
 RING_CASE_resume_lost   := resume_log_late
 RING_FAIL_resume_lost   := ahead of its RESUME record
 
+RING_EDIT_mark_live     := rtl/sched/sched_top.sv:s/\.mark_key       (lane_mark),/.mark_key       (mark_key),/
+RING_CASE_mark_live     := reset_sram_alone
+RING_FAIL_mark_live     := mark copy changed
+
+RING_EDIT_mark_early    := rtl/sched/sched_marks.sv:s/assign answer_send = waiting \& core_running \& log_idle \& idle_last \& ~answer_busy;/assign answer_send = waiting \& core_running \& ~answer_busy;/
+RING_CASE_mark_early    := reset_sram_alone
+RING_VARY_mark_early    := s/^skew .*/skew         856 47 8 62/; s/^at 3000  reset sram 200/at 1690  reset sram 20/
+RING_FAIL_mark_early    := marks loaded while lane
+
 $(RING_DIR)/%/tb_top: $(RTL_SRCS) $(wildcard rtl/gen/*.svh) $(TB_PRIM) $(TB_SV) tb/top/tb_main.cpp \
                       $(TB_CHECK) $(TB_HDRS) $(DPMODEL_LIB) $(FW_HEX)
 	@mkdir -p $(@D)/rtl
@@ -51,9 +70,11 @@ $(RING_DIR)/%/tb_top: $(RTL_SRCS) $(wildcard rtl/gen/*.svh) $(TB_PRIM) $(TB_SV) 
 .PHONY: tb-ring-broken
 tb-ring-broken: $(foreach name,$(RING_BROKEN),$(RING_DIR)/$(name)/tb_top)
 	@$(foreach name,$(RING_BROKEN), \
-	  log=$(RING_DIR)/$(name)/run.log; \
-	  timeout $(TB_CASE_TIMEOUT) $(RING_DIR)/$(name)/tb_top +case=tests/cases/top/$(RING_CASE_$(name)).case \
-	    > $$log 2>&1 || true; \
+	  log=$(RING_DIR)/$(name)/run.log; file=tests/cases/top/$(RING_CASE_$(name)).case; \
+	  if [ -n "$(RING_VARY_$(name))" ]; then \
+	    sed -e "$(RING_VARY_$(name))" $$file > $(RING_DIR)/$(name)/$(RING_CASE_$(name)).case; \
+	    file=$(RING_DIR)/$(name)/$(RING_CASE_$(name)).case; fi; \
+	  timeout $(TB_CASE_TIMEOUT) $(RING_DIR)/$(name)/tb_top +case=$$file > $$log 2>&1 || true; \
 	  if grep -q "^PASS  top" $$log; then echo "FAIL ring broken copy $(name) passed $(RING_CASE_$(name))"; exit 1; fi; \
 	  grep -q "$(RING_FAIL_$(name))" $$log || \
 	    { tail -5 $$log; echo "FAIL ring broken copy $(name) did not fail with: $(RING_FAIL_$(name))"; exit 1; }; \

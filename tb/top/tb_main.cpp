@@ -266,6 +266,8 @@ struct Runner {
     uint64_t marker_cycles = 0;         // core cycles of the marker delay checked
     uint64_t marker_misses = 0;
     bool seek_probe = false;
+    uint64_t mark_changes = 0;          // changes of the lanes' mark copies, each checked
+    std::array<uint64_t, 2> mark_answers{};   // mark loads answered void and live
 
     // Log across card clock stops
     struct StopLog {
@@ -2822,6 +2824,37 @@ extern "C" void tb_seek_check(svBit held, long long seen, long long before)
     }
 }
 
+// The lanes' mark copies may change only while the clk_core side of the
+// path reset is asserted, and a load may be answered only once every issue
+// entry written before the request has been taken. A void answer must wait
+// as well, because it voids the marks in clk_ctrl, and a record taken after
+// it would set them again. The probe is absent from the netlist run.
+extern "C" void tb_mark_copy(svBit held, unsigned int lane, long long before, long long after)
+{
+    Runner &r = *runner;
+    ++r.mark_changes;
+    if (!held) {
+        char text[200];
+        std::snprintf(text, sizeof text, "lane %u mark copy changed from %013llX to %013llX while the schedule path "
+                      "ran in clk_core", lane, static_cast<unsigned long long>(before),
+                      static_cast<unsigned long long>(after));
+        r.fail(text);
+    }
+}
+
+extern "C" void tb_mark_answer(svBit live, unsigned int lane, long long written, long long taken)
+{
+    Runner &r = *runner;
+    if (lane == 0)
+        ++r.mark_answers[live ? 1 : 0];
+    if (taken < written) {
+        char text[200];
+        std::snprintf(text, sizeof text, "%s marks loaded while lane %u had taken %lld of the %lld issue entries "
+                      "written before the request", live ? "live" : "void", lane, taken, written);
+        r.fail(text);
+    }
+}
+
 // Static registers and armed training entries must not be written while the
 // link runs. The host side is checked in tb_ctrl_tick as its writes are acked.
 namespace {
@@ -3696,6 +3729,12 @@ int main(int argc, char **argv)
         r.notes.push_back("restart key held over " + std::to_string(r.seek_cycles) + " clk_sram cycles of prefetch seeks");
     if (r.seek_probe && !r.c.schedule.events.empty() && (r.path_changes[0] == 0 || r.path_changes[1] == 0))
         r.fail("no change of the schedule path reset was seen on both sides, so its timing was not checked");
+    if (r.seek_probe && !r.c.schedule.events.empty() && r.mark_answers[0] + r.mark_answers[1] == 0)
+        r.fail("no mark load was answered, so the mark copies were not checked");
+    if (r.mark_answers[0] + r.mark_answers[1])
+        r.notes.push_back("mark loads answered " + std::to_string(r.mark_answers[1]) + " times live and " +
+                          std::to_string(r.mark_answers[0]) + " times void, mark copies changed " +
+                          std::to_string(r.mark_changes) + " times, each checked");
     if (r.path_changes[0] || r.path_changes[1])
         r.notes.push_back("schedule path reset changed " + std::to_string(r.path_changes[0]) + " times in clk_core and " +
                           std::to_string(r.path_changes[1]) + " times in clk_sram, each checked");

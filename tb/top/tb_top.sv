@@ -499,6 +499,56 @@ module tb_top;
       seeking <= 1'b0;
     end
   end
+
+  // ==========================================================================
+  // Lane mark copies
+  // ==========================================================================
+  // A copy may change only while the clk_core side of the path reset is
+  // asserted, in the cycle before and the cycle after its edge, or with
+  // rst_core_n. Values read at a clock edge are those before it.
+  import "DPI-C" function void tb_mark_copy(input bit held, input int unsigned lane,
+                                            input longint previous, input longint current);
+  import "DPI-C" function void tb_mark_answer(input bit live, input int unsigned lane,
+                                              input longint written, input longint taken);
+
+  sched_pkg::fetch_key_t [3:0] copy_last;
+  bit                          copy_held_last;
+  bit                          copy_core_last;
+
+  always @(posedge u_dut.clk_core) begin
+    for (int lane = 0; lane < 4; lane++)
+      if (copy_core_last && `TB_RST_CORE && u_dut.u_sched.u_path.mark_key[lane] != copy_last[lane])
+        tb_mark_copy(copy_held_last && !`TB_PATH_CORE_RST, lane, longint'(copy_last[lane]),
+                     longint'(u_dut.u_sched.u_path.mark_key[lane]));
+    copy_last      <= u_dut.u_sched.u_path.mark_key;
+    copy_held_last <= !`TB_PATH_CORE_RST;
+    copy_core_last <= `TB_RST_CORE;
+  end
+
+  // Issue entries written in clk_core and taken by the builder, per lane,
+  // counted from the last reset of the FIFO's read side, when both restart
+  // at zero. An entry written in the cycle of the request counts as before
+  // it. Every answer, live or void, must find each lane's entries taken.
+  longint written [4];
+  longint written_at_request [4];
+  longint taken [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_issue_count
+    always @(posedge u_dut.clk_core) begin
+      if (!u_dut.u_log.g_issue[lane].u_issue.rd_unit_rst_n) written[lane] <= 0;
+      else if (u_dut.u_log.g_issue[lane].u_issue.push)      written[lane] <= written[lane] + 1;
+      if (u_dut.u_sched.u_marks.request_send)
+        written_at_request[lane] <= written[lane] + longint'(u_dut.u_log.g_issue[lane].u_issue.push);
+    end
+
+    always @(posedge u_dut.clk_ctrl) begin
+      if (!u_dut.u_log.g_issue[lane].u_issue.rd_unit_rst_n) taken[lane] <= 0;
+      else if (u_dut.u_log.issue_pop[lane])                 taken[lane] <= taken[lane] + 1;
+      if (u_dut.u_sched.u_marks.answer_send)
+        tb_mark_answer(!u_dut.u_sched.u_marks.answer_void, lane, written_at_request[lane],
+                       taken[lane] + longint'(u_dut.u_log.issue_pop[lane]));
+    end
+  end
 `endif
 
   // ==========================================================================
