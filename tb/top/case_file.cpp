@@ -276,6 +276,15 @@ bool load_case(const std::string &path, Case &out, std::string *error)
         } else if (key == "half1" && count(3, 3) && w[1] == "gen" && number(w[2], v[0]) && v[0] < 256) {
             c.half1 = true;
             c.gen1 = static_cast<uint8_t>(v[0]);
+        } else if (key == "half1" && count(3, 3) && w[1] == "list") {
+            dpm::Schedule list;
+            std::string message;
+            if (c.half1_list >= 0 || !dpm::load_schedule(w[2], list, &message))
+                return bad(message.empty() ? "half1 list takes one list file" : message);
+            c.half1_list = static_cast<int>(c.lists.size());
+            c.lists.push_back(list);
+        } else if (key == "list" && count(3, 3) && w[1] == "applied" && number(w[2], v[0])) {
+            c.list_applied = v[0];
         } else if (key == "first_half" && count(2, 2) && number(w[1], v[0]) && v[0] < 2) {
             c.first_half = static_cast<unsigned>(v[0]);
         } else if (key == "reload" && count(3, 3) && w[1] == "gen" && number(w[2], v[0]) && v[0] < 256) {
@@ -498,6 +507,21 @@ bool load_case(const std::string &path, Case &out, std::string *error)
     }
     if (c.reload && !c.ethernet) {
         *error = path + ": reload loads half 1 over the host port";
+        return false;
+    }
+    if (c.half1_list >= 0) {
+        const dpm::Schedule &list = c.lists[c.half1_list];
+        if (!c.ethernet || c.half1 || c.reload || c.first_half == 1) {
+            *error = path + ": half1 list loads half 1 over the host port, in place of half1, reload and first_half";
+            return false;
+        }
+        if (list.events.empty() || list.gen == c.schedule.gen || list.events.size() > (1u << 18)) {
+            *error = path + ": the list of half1 list needs 1 to 262,144 events and a GEN other than the case's";
+            return false;
+        }
+    }
+    if (c.list_applied && (c.lists.size() != 1 || !c.log)) {
+        *error = path + ": list applied needs the log and exactly one list loaded by the case";
         return false;
     }
     if ((c.half1 || c.first_half == 1 || c.reload) && c.schedule.events.size() > (1u << 18)) {

@@ -81,6 +81,8 @@ struct Case {
     uint8_t gen1 = 0;
     unsigned first_half = 0;      // half that RUN starts from (SCHED_CTRL.NEXT_HALF)
     bool reload = false;          // half 1 is loaded by the case while half 0 runs
+    int half1_list = -1;          // entry of lists that half 1 holds from the start
+    uint64_t list_applied = 0;    // plays of the loaded list from here on must be APPLIED
     bool rearm = false;           // training entries armed again after every resume
     bool disparity_change = false;  // every restart changes the disparity of some lane
     double timeout_us = 0;

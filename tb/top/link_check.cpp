@@ -574,6 +574,23 @@ std::array<int, 4> LinkCheck::training_status() const
 // phase when the link stops, so the words just ahead of a loss are cut and
 // are dropped unchecked.
 
+namespace {
+
+std::array<std::array<uint16_t, 4>, 4> lane_codes(const PairWord &word)
+{
+    std::array<std::array<uint16_t, 4>, 4> codes{};
+    for (unsigned lane = 0; lane < 4; ++lane) {
+        uint64_t bits = 0;
+        for (unsigned q = 0; q < 5; ++q)
+            bits |= uint64_t(word[5 * lane + q]) << (8 * q);
+        for (unsigned slot = 0; slot < 4; ++slot)
+            codes[lane][slot] = static_cast<uint16_t>(bits >> (10 * slot) & 0x3FF);
+    }
+    return codes;
+}
+
+}  // namespace
+
 void LinkCheck::data(const PairWord &word)
 {
     if (!comparing_)
@@ -585,9 +602,11 @@ void LinkCheck::data(const PairWord &word)
     if (waiting_)
         return;
     if (held_.size() > kHeldWords) {
-        if (left_ && words_ - 1 - kHeldWords >= left_from_)
+        if (left_ && words_ - 1 - kHeldWords >= left_from_) {
             ++left_words_;
-        else if (setup_.uhbr)
+            if (following_)
+                push_sink(lengths_.align_len + words_ - 1 - kHeldWords, lane_codes(held_.front()));
+        } else if (setup_.uhbr)
             compare_uhbr(words_ - 1 - kHeldWords, held_.front());
         else
             compare(words_ - 1 - kHeldWords, held_.front());
@@ -622,15 +641,7 @@ void LinkCheck::compare_uhbr(uint64_t w, const PairWord &word)
 
 void LinkCheck::compare(uint64_t w, const PairWord &word)
 {
-    std::array<std::array<uint16_t, 4>, 4> got{};
-    for (unsigned lane = 0; lane < 4; ++lane) {
-        uint64_t bits = 0;
-        for (unsigned q = 0; q < 5; ++q)
-            bits |= uint64_t(word[5 * lane + q]) << (8 * q);
-        for (unsigned slot = 0; slot < 4; ++slot)
-            got[lane][slot] = static_cast<uint16_t>(bits >> (10 * slot) & 0x3FF);
-    }
-
+    std::array<std::array<uint16_t, 4>, 4> got = lane_codes(word);
     apply_swaps();
     dpm::BusWord expect = resume_model_ ? resume_model_->step() : model_->step();
     stream_made_ = stream_made_ || expect.phase == dpm::Phase::STREAM;
@@ -665,14 +676,54 @@ void LinkCheck::compare(uint64_t w, const PairWord &word)
                 sink_->add_fault({record.lane, record.abs_pos, record.point, record.mask});
         }
     }
+    push_sink(cycle, got);
+}
+
+void LinkCheck::push_sink(uint64_t cycle, const std::array<std::array<uint16_t, 4>, 4> &codes)
+{
     for (unsigned lane = 0; sink_ && lane < 4; ++lane) {
         uint64_t skew = setup_.config.skew[lane];
         for (unsigned slot = 0; slot < 4; ++slot) {
             uint64_t index = 4 * cycle + slot;
             if (index >= skew)
-                sink_->push(lane, index - skew, got[lane][slot]);
+                sink_->push(lane, index - skew, codes[lane][slot]);
         }
     }
+}
+
+// Faults from the leave on: the model's list up to applied_from may still
+// show, because RUN was cleared somewhere in it, and the new list's plays
+// show from applied_from on. Its earlier plays may be LATE.
+void LinkCheck::follow_list(const dpm::Schedule &list, uint64_t applied_from)
+{
+    if (!left_ || following_)
+        return;
+    if (setup_.uhbr || !sink_) {
+        fail("sink view: the list set running again cannot be followed without an 8b/10b sink view");
+        return;
+    }
+    uint64_t from = word_position(left_from_);
+    if (applied_from <= from) {
+        fail("sink view: list applied " + std::to_string(applied_from) + " lies before the leave at position " +
+             std::to_string(from));
+        return;
+    }
+    following_ = true;
+    std::vector<SinkFault> faults;
+    for (SinkFault fault : placed_)
+        if (fault.position < applied_from) {
+            fault.optional = fault.position >= from;
+            faults.push_back(fault);
+        }
+    for (SinkFault fault : placed_faults(list, setup_.positions))
+        if (fault.position >= from) {
+            fault.optional = fault.position < applied_from;
+            faults.push_back(fault);
+        }
+    placed_ = faults;
+    sink_->replace_faults(from, faults);
+    notes_.push_back("sink view follows the new list from position " + std::to_string(from) +
+                     ", every play applied from " + std::to_string(applied_from));
 }
 
 // ============================================================================

@@ -80,6 +80,10 @@ public:
     }
     bool left() const { return left_; }
 
+    // After the leave the case set RUN again on a list that starts at
+    // position 0, so the sink view goes on with the faults of both lists
+    void follow_list(const dpm::Schedule &list, uint64_t applied_from);
+
     // The case cleared RUN, so the design's marks are not the model's
     void marks_unknown() { marks_unknown_ = true; }
 
@@ -160,6 +164,7 @@ private:
     void align_end(uint64_t align_words, uint64_t after_lock);
     void data(const PairWord &word);
     void compare(uint64_t w, const PairWord &word);
+    void push_sink(uint64_t cycle, const std::array<std::array<uint16_t, 4>, 4> &codes);
     void compare_uhbr(uint64_t w, const PairWord &word);
     bool stop_uhbr_at(uint64_t stop_position, uint64_t resume, bool from_event, uint64_t checkpoint,
                       const std::array<bool, 4> &mark_valid, const std::array<dpm::FetchKey, 4> &mark_key,
@@ -215,6 +220,7 @@ private:
     bool comparing_ = false;
     bool modelled_ = false;
     bool left_ = false;
+    bool following_ = false;
     bool marks_unknown_ = false;
     uint64_t left_from_ = 0;
     uint64_t left_words_ = 0;

@@ -111,6 +111,15 @@ SinkView::SinkView(const dpm::Tables &tables, const SinkSetup &setup)
     }
 }
 
+void SinkView::replace_faults(uint64_t from, const std::vector<SinkFault> &faults)
+{
+    for (auto &lane : stream_faults_)
+        lane.erase(lane.lower_bound(from), lane.end());
+    for (const SinkFault &fault : faults)
+        if (fault.position >= from)
+            stream_faults_[fault.lane][fault.position] = fault;
+}
+
 const SinkFault *SinkView::fault_at(const std::map<uint64_t, SinkFault> &faults,
                                     uint64_t key) const
 {
@@ -280,6 +289,10 @@ void SinkView::check_parity_slot(unsigned lane, uint64_t position, uint16_t raw,
         ++counts.corrected;
 
     bool wire = fault && fault->point == dpm::WIRE && fault->mask;
+    if (wire && fault->optional && !corrected) {
+        ++counts.faults_skipped;
+        return;
+    }
     if (wire) {
         if (corrected && (raw ^ code) == fault->mask) {
             ++counts.faults_seen;
@@ -390,6 +403,11 @@ void SinkView::examine(unsigned lane, const std::string &where, uint16_t raw, ui
         return;
     }
 
+    if (fault->optional && !classes) {
+        ++counts.faults_skipped;
+        return;
+    }
+
     std::string label = where + ": " + point_name(fault->point) + " fault mask " +
                         code_text(fault->mask);
     auto quiet = [&] {
@@ -470,8 +488,10 @@ std::string SinkView::summary() const
             << " stream), " << c.code_errors << " code, " << c.disparity_errors
             << " disparity, " << c.symbol_changes << " symbol, " << c.corrected
             << " corrected, " << c.uncorrectable << " uncorrectable, " << c.scrambler_resets
-            << " SR, faults " << c.faults_seen << " seen " << c.faults_quiet << " quiet, "
-            << c.failures << " failures\n";
+            << " SR, faults " << c.faults_seen << " seen " << c.faults_quiet << " quiet, ";
+        if (c.faults_skipped)
+            out << c.faults_skipped << " optional not shown, ";
+        out << c.failures << " failures\n";
     }
     return out.str();
 }

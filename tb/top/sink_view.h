@@ -23,6 +23,7 @@ struct SinkFault {
     uint64_t position = 0;   // lane position, or symbol index for training
     unsigned point = 0;      // dpm::Point
     uint16_t mask = 0;
+    bool optional = false;   // the slot may also show nothing
 };
 
 struct SinkSetup {
@@ -55,6 +56,7 @@ struct LaneCounts {
     uint64_t scrambler_resets = 0;
     uint64_t faults_seen = 0;      // scheduled faults that showed as placed
     uint64_t faults_quiet = 0;     // scheduled faults with nothing to change
+    uint64_t faults_skipped = 0;   // optional faults that did not show
     uint64_t failures = 0;
 };
 
@@ -74,6 +76,9 @@ public:
 
     // A fault placed after the sink view was built, ahead of its slot
     void add_fault(const SinkFault &fault) { stream_faults_[fault.lane][fault.position] = fault; }
+
+    // Faults from a lane position on, in place of those placed so far
+    void replace_faults(uint64_t from, const std::vector<SinkFault> &faults);
 
     const LaneCounts &counts(unsigned lane) const { return lanes_[lane].counts; }
     uint64_t failures() const;

@@ -1315,6 +1315,8 @@ void training_record(const host::Record &record, double received_us)
     r.training_logged.push_back(record);
 }
 
+bool list_tail_record(const host::Record &record, double received_us);
+
 void event_record(const host::Record &record, double received_us)
 {
     if (record.bits(119, 117) == dpm::TRAINING) {
@@ -1339,6 +1341,8 @@ void event_record(const host::Record &record, double received_us)
     const dpm::EventRecord *match = model_record(lane, index, position, &current);
     r.event_bits[{lane, index, position}] = record;
     r.event_order.emplace(std::array<uint64_t, 3>{lane, index, position}, r.log_records);
+    if (!match && list_tail_record(record, received_us))
+        return;
     if (!match) {
         char text[160];
         std::snprintf(text, sizeof text, "log: EVENT record %s (lane %u, index %llu, position %llu) matches no "
@@ -1882,6 +1886,13 @@ void configure()
         writes.push_back({kRegSchedGen0 + 3, static_cast<uint32_t>(s.period >> 32), 0xFFFF, "SCHED_PERIOD1_HI"});
         writes.push_back({kRegSchedGen0 + 4, c.gen1, 0xFF, "SCHED_GEN1"});
     }
+    if (c.half1_list >= 0) {
+        const dpm::Schedule &list = c.lists[c.half1_list];
+        writes.push_back({kRegSchedGen0 + 1, static_cast<uint32_t>(list.events.size()), 0x7FFFF, "SCHED_COUNT1"});
+        writes.push_back({kRegSchedGen0 + 2, static_cast<uint32_t>(list.period), 0xFFFFFFFF, "SCHED_PERIOD1_LO"});
+        writes.push_back({kRegSchedGen0 + 3, static_cast<uint32_t>(list.period >> 32), 0xFFFF, "SCHED_PERIOD1_HI"});
+        writes.push_back({kRegSchedGen0 + 4, list.gen, 0xFF, "SCHED_GEN1"});
+    }
     for (size_t i = 0; i < c.train.size(); ++i) {
         const dpm::TrainEvent &t = c.train[i];
         uint32_t base = kRegTrainCtrl0 + 4 * static_cast<uint32_t>(i);
@@ -1912,6 +1923,17 @@ void configure()
         queue_sched_write(0, host::OK, false);
         if (c.half1)
             queue_sched_write(1, host::OK, false);
+    }
+    if (c.half1_list >= 0) {
+        queue_sched_write(1, host::OK, false, c.half1_list);
+        bool known = std::any_of(r.list_loads.begin(), r.list_loads.end(),
+                                 [&c](const Runner::ListLoad &load) { return load.list == c.half1_list; });
+        if (!known) {
+            Runner::ListLoad load;
+            load.half = 1;
+            load.list = c.half1_list;
+            r.list_loads.push_back(load);
+        }
     }
 
     for (const Write &w : writes)
@@ -2029,6 +2051,71 @@ void check_stop_counts()
 // ============================================================================
 // Lists loaded by the case
 // ============================================================================
+// The model plays the case's list only, so the stream is not compared with
+// it once the case changes the schedule. With list applied the sink view
+// goes on with the loaded list.
+void leave_for_list()
+{
+    Runner &r = *runner;
+    r.check->leave_model(r.check->words());
+    if (r.c.list_applied && !r.list_loads.empty())
+        r.check->follow_list(r.c.lists[r.list_loads.front().list], r.c.list_applied);
+}
+
+// Once the model is left, the design still applies plays of the case's
+// list until the RUN clear takes effect. Such a record must be the next
+// play of its lane after the last one logged, at k PERIOD + POS.
+bool list_tail_record(const host::Record &record, double received_us)
+{
+    Runner &r = *runner;
+    const dpm::Schedule &s = r.c.schedule;
+    unsigned lane = record.bits(121, 120);
+    uint64_t index = record.bits(90, 72);
+    uint64_t position = record.wide(62, 15);
+    if (!r.check->left() || s.period == 0 || index >= s.events.size() || s.events[index].lane != lane ||
+        position < s.events[index].pos || (position - s.events[index].pos) % s.period)
+        return false;
+    const dpm::Event &event = s.events[index];
+    dpm::EventRecord play{};
+    play.index = index;
+    play.iteration = (position - event.pos) / s.period;
+    play.abs_pos = position;
+    play.lane = lane;
+    play.point = event.point;
+    play.mask = event.mask;
+    play.tag = event.tag;
+    play.status = record.bits(124, 122);
+    std::string text = "lane " + std::to_string(lane) + " index " + std::to_string(index) + " at position " +
+                       std::to_string(position);
+    host::Record expected = expected_record(play, 0, s.gen);
+    host::put_bits(expected, 14, 0, record.bits(14, 0));
+    if (!(expected == record) || (play.status != dpm::APPLIED && play.status != dpm::NO_SYMBOL &&
+                                  play.status != dpm::LATE))
+        r.fail("log: EVENT record " + record.hex() + " after the model was left, expected " + expected.hex() +
+               " for " + text + " with status APPLIED, NO_SYMBOL or LATE");
+    check_record_time(record, received_us);
+    if (++r.logged[{lane, index, position}] > 1)
+        r.fail("log: second EVENT record for " + text);
+
+    // Next play of the lane after the last one logged
+    dpm::FetchKey next{0, s.events.size()};
+    uint64_t after = r.has_last_key[lane] ? r.last_key[lane].index + 1 : 0;
+    uint64_t iteration = r.has_last_key[lane] ? r.last_key[lane].iteration : 0;
+    for (unsigned round = 0; round < 2 && next.index == s.events.size(); ++round, ++iteration, after = 0)
+        for (uint64_t i = after; i < s.events.size(); ++i)
+            if (s.events[i].lane == lane) {
+                next = {iteration, i};
+                break;
+            }
+    dpm::FetchKey key{play.iteration, index};
+    if (!(key == next))
+        r.fail("log: EVENT record for " + text + " after the model was left, expected the next play of the lane, "
+               "index " + std::to_string(next.index) + " of iteration " + std::to_string(next.iteration));
+    r.has_last_key[lane] = true;
+    r.last_key[lane] = key;
+    return true;
+}
+
 // Every play of such a list, from the first event of its first iteration,
 // must be logged once, APPLIED, NO_SYMBOL or LATE, at position
 // B + k PERIOD + POS with one activation position B for every lane, and
@@ -2111,6 +2198,14 @@ size_t judge_lists(uint64_t last_word, bool report)
                                   static_cast<unsigned long long>(base));
                     r.fail(text);
                     break;
+                }
+                if (report && r.c.list_applied && position >= r.c.list_applied && status != dpm::APPLIED) {
+                    char text[200];
+                    std::snprintf(text, sizeof text, "log: %s: lane %u play of index %llu at position %llu has status "
+                                  "%u, and every play from position %llu must be APPLIED", name.c_str(), lane,
+                                  static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
+                                  status, static_cast<unsigned long long>(r.c.list_applied));
+                    r.fail(text);
                 }
                 ++logged;
             }
@@ -2316,6 +2411,8 @@ void start_case_event(const tb::CaseEvent &event)
             expect_read(event.addr, event.value, event.mask, "read by the case");
         return;
     case tb::Action::HostWrite:
+        if (event.addr == kRegSchedCtrl && r.c.half1_list >= 0)
+            leave_for_list();
         note_schedule_write(event.addr, event.value);
         queue_op(request_op(make_request(host::REG_WRITE, event.addr, {event.value}), expect_status(event.status)));
         return;
@@ -2339,11 +2436,11 @@ void start_case_event(const tb::CaseEvent &event)
         // The model plays the case's list only, so the stream is not compared
         // once the case loads another
         if (event.list >= 0 && event.status == host::OK) {
-            r.check->leave_model(r.check->words());
             Runner::ListLoad load;
             load.half = event.half;
             load.list = event.list;
             r.list_loads.push_back(load);
+            leave_for_list();
         }
         queue_sched_write(event.half, event.status, event.unconfirmed, event.list);
         return;
@@ -3165,10 +3262,13 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
             }));
             r.stage = Stage::Final;
         } else if (now_us() > r.drain_start_us + kLogDrainUs) {
-            r.fail("log: " + std::to_string(missing_records(r.final_word).size()) +
-                   " records confirmed before the counter reads did not arrive within " +
-                   std::to_string(static_cast<int>(kLogDrainUs)) + " us, " + std::to_string(r.lost) +
-                   " reported lost, first " + missing_records(r.final_word).front());
+            std::vector<std::string> missing = missing_records(r.final_word);
+            std::string wait = " did not arrive within " + std::to_string(static_cast<int>(kLogDrainUs)) + " us";
+            if (missing.size() > r.lost)
+                r.fail("log: " + std::to_string(missing.size()) + " records confirmed before the counter reads" +
+                       wait + ", " + std::to_string(r.lost) + " reported lost, first " + missing.front());
+            else
+                r.fail("log: plays of a list loaded by the case that the stream has passed" + wait);
             r.stage = Stage::Done;
         }
         break;
