@@ -56,33 +56,47 @@ module cdc_fifo #(
   // ==========================================================================
   // Write side
   // ==========================================================================
-  logic [A:0] wr_binary;
-  logic [A:0] wr_gray;
-  logic [A:0] wr_rd_gray;
-  logic [A:0] rd_binary;
-  logic [A:0] rd_gray;
-  logic [A:0] rd_wr_gray;
-  logic [A:0] wr_binary_next;
-  logic [A:0] wr_gray_next;
-  logic       push;
+  logic [A-1:0] wr_address;
+  logic [A:0]   wr_binary_plus;
+  logic [A:0]   wr_gray;
+  logic [A:0]   wr_gray_plus;
+  logic [A:0]   wr_rd_gray;
+  logic [A:0]   rd_binary;
+  logic [A:0]   rd_gray;
+  logic [A:0]   rd_wr_gray;
+  logic [A:0]   full_gray;
+  logic         may_write;
+  logic         room_now;
+  logic         room_push;
+  logic         push;
 
   // wr_ready is registered from the pointers after this clock's push. The
   // read pointer used is one clock old, which can only hold the port
-  // closed one clock longer.
-  assign push           = wr_en & wr_ready;
-  assign wr_binary_next = wr_binary + (A + 1)'(push);
-  assign wr_gray_next   = to_gray(wr_binary_next);
+  // closed one clock longer. The pointers after a push are kept beside the
+  // pointers, so the room with and without a push is decided from flops
+  // and the push only selects between the two. The running flags and the
+  // Gray compare then stay out of the wr_ready loop.
+  assign push      = wr_en & wr_ready;
+  assign full_gray = {~wr_rd_gray[A:A-1], wr_rd_gray[A-2:0]};
+  assign may_write = wr_running & wr_peer_running;
+  assign room_now  = may_write & (wr_gray != full_gray);
+  assign room_push = may_write & (wr_gray_plus != full_gray);
 
   always_ff @(posedge wr_clk or negedge wr_unit_rst_n) begin
     if (!wr_unit_rst_n) begin
-      wr_binary <= '0;
-      wr_gray   <= '0;
-      wr_ready  <= 1'b0;
+      wr_address     <= '0;
+      wr_binary_plus <= (A + 1)'(1);
+      wr_gray        <= '0;
+      wr_gray_plus   <= to_gray((A + 1)'(1));
+      wr_ready       <= 1'b0;
     end else begin
-      wr_binary <= wr_binary_next;
-      wr_gray   <= wr_gray_next;
-      wr_ready  <= wr_running & wr_peer_running &
-                   (wr_gray_next != {~wr_rd_gray[A:A-1], wr_rd_gray[A-2:0]});
+      if (push) begin
+        wr_address     <= wr_binary_plus[A-1:0];
+        wr_binary_plus <= wr_binary_plus + 1'b1;
+        wr_gray        <= wr_gray_plus;
+        wr_gray_plus   <= to_gray(wr_binary_plus + 1'b1);
+      end
+      wr_ready <= push ? room_push : room_now;
     end
   end
 
@@ -146,7 +160,7 @@ module cdc_fifo #(
       assign fetch = has_word & (~held | rd_en);
 
       always_ff @(posedge wr_clk) begin
-        if (push) memory[wr_binary[A-1:0]] <= wr_data;
+        if (push) memory[wr_address] <= wr_data;
       end
 
       always_ff @(posedge rd_clk) begin
@@ -170,7 +184,7 @@ module cdc_fifo #(
       assign fetch     = has_word & (~ram_valid | ram_moves);
 
       always_ff @(posedge wr_clk) begin
-        if (push) memory[wr_binary[A-1:0]] <= wr_data;
+        if (push) memory[wr_address] <= wr_data;
       end
 
       always_ff @(posedge rd_clk) begin

@@ -180,6 +180,39 @@ module tb_cdc_fifo;
     end
   end
 
+  // Write ready against a full compare
+  // The FIFO decides wr_ready from pointers kept one push ahead. It must
+  // equal the running flags and the compare of the pointer after the push
+  // with the synchronized read pointer, made here from a pointer of its own.
+  localparam int A = DEPTH_LOG2;
+
+  function automatic logic [A:0] to_gray(input logic [A:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  logic [A:0] wr_model_binary = '0;
+  int         ready_checks    = 0;
+
+  always @(posedge wr_clk) begin
+    logic [A:0] next_binary;
+    logic [A:0] full_gray;
+    logic       expected_ready;
+    next_binary    = wr_model_binary + (A + 1)'(wr_en & wr_ready);
+    full_gray      = {~dut.wr_rd_gray[A:A-1], dut.wr_rd_gray[A-2:0]};
+    expected_ready = dut.wr_unit_rst_n & dut.wr_running & dut.wr_peer_running &
+                     (to_gray(next_binary) != full_gray);
+    #0.05;
+    if (!dut.wr_unit_rst_n) begin
+      wr_model_binary = '0;
+      if (wr_ready) fail("wr_ready high in the write-side unit reset");
+    end else begin
+      wr_model_binary = next_binary;
+      ready_checks++;
+      if (wr_ready !== expected_ready)
+        fail($sformatf("wr_ready %b, the full compare gives %b", wr_ready, expected_ready));
+    end
+  end
+
   // ==========================================================================
   // Write side
   // ==========================================================================
@@ -324,6 +357,7 @@ module tb_cdc_fifo;
     if (stopped_checks < 400) fail("stopped clocks not exercised");
     if (peer_checks == 0)     fail("no peer port checked during a reset");
     if (unit_changes == 0)    fail("no unit reset change seen");
+    if (ready_checks < cycles / 4) fail("wr_ready checked too rarely");
 
     $display("cdc_fifo LUTRAM=%0d %s seed=%0d: %0d written, %0d read, %0d flushed, %0d/%0d resets, full %0d cycles, transfers tried in the first cycle after %0d/%0d resets",
              LUTRAM, $test$plusargs("rdfast") ? "rdfast" : "wrfast", seed, pushed, popped, flushed, wr_resets, rd_resets, full_seen, first_wr, first_rd);
