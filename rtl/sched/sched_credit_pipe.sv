@@ -34,13 +34,32 @@ module sched_credit_pipe #(
   // ==========================================================================
   logic [CREDIT_BITS-1:0] credits;
   logic                   credit_back;
+  logic                   has_credit;
+  logic                   credit_last;
+  logic                   exhausted;
 
-  assign in_pop = in_valid & (credits != '0);
+  // has_credit equals credits != 0. It is derived from the count before
+  // the pop, so the compare stays out of the pop path into the prefetch
+  // FIFO.
+  assign in_pop      = in_valid & has_credit;
+  assign credit_last = credits == CREDIT_BITS'(1);
+  assign exhausted   = ~credit_back & (~has_credit | (credit_last & in_pop));
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) credits <= CREDIT_BITS'(CREDITS);
-    else        credits <= credits - CREDIT_BITS'(in_pop) + CREDIT_BITS'(credit_back);
+    if (!rst_n) begin
+      credits    <= CREDIT_BITS'(CREDITS);
+      has_credit <= 1'b1;
+    end else begin
+      credits    <= credits - CREDIT_BITS'(in_pop) + CREDIT_BITS'(credit_back);
+      has_credit <= ~exhausted;
+    end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n) assert (has_credit == (credits != '0))
+      else $error("sched_credit_pipe: credit flag %b with %0d credits", has_credit, credits);
+`endif
 
   // ==========================================================================
   // Forward and return stages

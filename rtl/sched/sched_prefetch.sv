@@ -105,6 +105,23 @@ module sched_prefetch #(
   logic [5:0]  seek_step;
   logic [31:0] seek_multiplier;
   logic [47:0] seek_base;
+  logic        restart_past;
+
+  // The compare of the restart index with the last index is registered to
+  // keep it off the enable of seek_base. It is used in the last two clocks
+  // of the seek, a clock late, which is safe because the restart key and
+  // the list of the active half must stay static for the whole seek anyway.
+  always_ff @(posedge clk_sram or negedge rst_n) begin
+    if (!rst_n) restart_past <= 1'b0;
+    else        restart_past <= {1'b0, restart_index} > last_index;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_sram or negedge rst_n)
+    if (rst_n && !started && seek_step > 6'd32)
+      assert (restart_past == ({1'b0, restart_index} > last_index))
+        else $error("sched_prefetch: restart key or list changed at the end of the seek");
+`endif
 
   always_ff @(posedge clk_sram or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,7 +139,7 @@ module sched_prefetch #(
         seek_base       <= {seek_base[46:0], 1'b0} + (seek_multiplier[31] ? period : '0);
       end else begin
         seek_done <= 1'b1;
-        if ({1'b0, restart_index} > last_index) seek_base <= seek_base + period;
+        if (restart_past) seek_base <= seek_base + period;
       end
     end
   end
@@ -183,7 +200,7 @@ module sched_prefetch #(
 
       if (!started) begin
         base  <= seek_base;
-        index <= ({1'b0, restart_index} > last_index) ? '0 : restart_index;
+        index <= restart_past ? '0 : restart_index;
       end
 
       if (issue) word <= ~word;
