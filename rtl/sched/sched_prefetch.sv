@@ -152,6 +152,8 @@ module sched_prefetch #(
   logic [47:0] base;
   logic        last_event;
   logic        may_start;
+  (* keep *)
+  logic        start_ready;
   logic        issue;
   logic        issue_first;
   logic        wrap;
@@ -163,7 +165,10 @@ module sched_prefetch #(
     last_event <= {1'b0, index} == last_index;
   end
 
-  assign may_start   = settled & bursting & has_free & context_ready & ~empty_list;
+  // start_ready is kept as a net of its own, so that the first-word issue
+  // stays two LUTs after flops on its long route to the busy counters.
+  assign start_ready = settled & bursting & has_free & context_ready;
+  assign may_start   = start_ready & ~empty_list;
   assign read_req    = word | may_start;
   assign read_addr   = single ? {index, word} : {half, index[17:0], word};
   assign issue       = read_req & read_ready;
@@ -174,7 +179,7 @@ module sched_prefetch #(
   // out of the issue path.
   assign free_last   = free == (FIFO_DEPTH_LOG2 + 2)'(1);
   assign exhausted   = ~freed & ((~has_free) | (free_last & issue_first));
-  assign issue_first = issue & ~word;
+  assign issue_first = start_ready & ~empty_list & read_ready & ~word;
   assign fetched     = issue_first;
 
   // An empty list holds at its start until a switch is requested, and a
