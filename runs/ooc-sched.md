@@ -111,3 +111,92 @@ grew by the handshake flops of its joint resets, and the placement of the
 path was not examined further. clk_core stays above
 the 90 MHz aim on every seed, 115.1 MHz at worst against 126.1 before.
 The other schedule units were not placed again.
+
+## 6. Crossing FIFO write side and prefetch issue
+
+The sched_top runs of section 5 were repeated at commit 00af7f3 and gave the same figures. On seeds 2 to 4 the worst clk_sram path is a loop in the crossing FIFO of the schedule path. It leaves wr_ready (Yosys names that flop after the running-flag LUT), goes through the push, the pointer increment and the Gray code, and returns through a chain of five LUTs that compares the pointer after the push with the synchronized read pointer and adds both running flags. The logic is the one that passed before the joint resets, and the larger unit placed it worse. Seed 1 was limited by the credit pipe pop into the count of the prefetch FIFO (7.29 ns).
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_path.u_crossing.u_reset.wr_running_LUT4_C_Z_TRELLIS_FF_DI.Q
+Info:      logic  0.21  1.30 Source u_path.u_crossing.push_LUT4_Z.F
+Info:    routing  1.31  2.61 Net u_path.u_crossing.push (52,5) -> (47,2)
+...
+Info:      logic  0.21  4.42 Source u_path.u_crossing.wr_gray_next_LUT4_Z_2.F
+...
+Info:      logic  0.21  8.19 Source u_path.u_crossing.u_reset.wr_running_LUT4_C.F
+Info:      setup  0.00  8.31 Source u_path.u_crossing.u_reset.wr_running_LUT4_C_Z_TRELLIS_FF_DI.DI
+Info: 2.70 ns logic, 5.61 ns routing
+```
+
+Three changes were placed in turn. They are listed in the following table.
+
+| Commit | Change |
+|---|---|
+| 066fd30 | The crossing FIFO keeps the binary and Gray write pointers after a push in flops beside the pointers. The room with and without a push is decided from flops, and the push only selects between the two. |
+| f2de8fa | The credit pipe holds credits != 0 in a flop that is derived from the count before the pop. The prefetch registers the compare of the restart index with the last index, which enabled seek_base. |
+| 6f594c0 | The prefetch forms its first-word issue (fetched) two LUTs after flops, through a kept net of the start conditions. |
+
+The first and third changes give the same outputs in every cycle. The crossing FIFO testbench keeps a write pointer of its own and checks wr_ready in every write clock against the running flags and the full compare. A copy that takes the room after a push from the current pointer fails that check. The credit flag carries a simulation assertion that it equals credits != 0, and a copy without the returning credit in the flag fails it in the schedule testbench. The restart compare is used a clock late, in the last two clocks of the seek. The restart key must hold from the release of the prefetch reset until reading starts, which the top-level testbench checks, and an assertion checks that the registered compare equals the live one in those two clocks.
+
+After the first change the crossing FIFO no longer limited any seed, and the seek compare (7.96 ns on seed 1) and the credit pipe pop (7.56 ns on seed 2) came next. After the second, every seed was limited by fetched, which left the prefetch four LUTs after flops and crossed about 30 columns to the fetch_gray enables in sched_top.
+
+```
+Info:      logic  0.21  3.77 Source u_prefetch.issue_first_LUT4_Z.F
+Info:    routing  2.70  6.47 Net fetched (74,16) -> (45,5)
+Info:      logic  0.21  6.67 Source u_prefetch.issue_first_LUT4_D.F
+Info:    routing  0.94  7.61 Net u_prefetch.issue_first_LUT4_D_Z (45,5) -> (50,3)
+Info:      setup  0.00  7.61 Source fetch_gray_TRELLIS_FF_Q_9.CE
+```
+
+The clk_sram figures of sched_top at each commit are given in the following table (MHz).
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path |
+|---|---|---|---|---|---|
+| 00af7f3 | 137.1 | 120.3 | 132.5 | 136.6 | crossing FIFO wr_ready, credit pipe pop on seed 1 |
+| 066fd30 | 125.6 | 132.2 | 136.1 | 139.0 | seek compare (seeds 1, 4), credit pipe pop (seeds 2, 3) |
+| f2de8fa | 133.6 | 135.7 | 131.3 | 130.9 | fetched into fetch_gray |
+| 6f594c0 | 134.7 | 140.4 | 125.0 | 131.3 | wrap into half or base (seeds 2 to 4), far buffer push (seed 1) |
+
+The other clocks of sched_top before and after the changes are given in the following table (MHz). Both stay above their aims.
+
+| Clock | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 00af7f3 | 127.7 | 124.6 | 127.6 | 115.1 |
+| clk_core | 6f594c0 | 117.0 | 124.2 | 123.9 | 123.0 |
+| clk_ctrl | 00af7f3 | 175.3 | 153.2 | 175.5 | 168.0 |
+| clk_ctrl | 6f594c0 | 174.3 | 167.7 | 172.5 | 164.5 |
+
+The clk_core paths stay in the lane schedulers (7.83 to 8.69 ns before, 8.05 to 8.55 ns after). The units that were changed were also placed alone at 00af7f3 and at 6f594c0, with the results in the following table (MHz).
+
+| Unit | Clock | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| cdc_fifo (107 bits, LUT RAM) | write | 00af7f3 | 181.0 | 186.1 | 183.2 | 186.1 |
+| cdc_fifo (107 bits, LUT RAM) | write | 6f594c0 | 287.9 | 283.7 | 285.1 | 273.0 |
+| cdc_fifo (107 bits, LUT RAM) | read | 00af7f3 | 238.4 | 236.6 | 210.4 | 222.0 |
+| cdc_fifo (107 bits, LUT RAM) | read | 6f594c0 | 233.5 | 243.1 | 249.6 | 250.7 |
+| sched_prefetch | clk_sram | 00af7f3 | 148.5 | 148.0 | 148.1 | 149.9 |
+| sched_prefetch | clk_sram | 6f594c0 | 156.5 | 151.4 | 164.9 | 152.3 |
+| sched_credit_pipe | clk_sram | 00af7f3 | 188.8 | 177.2 | 191.3 | 179.2 |
+| sched_credit_pipe | clk_sram | 6f594c0 | 180.7 | 205.8 | 191.2 | 202.9 |
+| sched_path | clk_sram | 00af7f3 | 136.6 | 142.0 | 136.4 | 127.6 |
+| sched_path | clk_sram | 6f594c0 | 135.9 | 141.4 | 140.1 | 188.2 |
+| sched_path | clk_core | 00af7f3 | 121.3 | 126.9 | 124.2 | 130.1 |
+| sched_path | clk_core | 6f594c0 | 128.2 | 125.7 | 131.4 | 119.4 |
+
+On seed 1 sched_top grew from 4,295 to 4,306 flip-flops and from 4,536 to 4,541 LUT cells in the packer's count.
+
+The 133 MHz aim of clk_sram is not met after these three attempts. At 6f594c0 it passes on seeds 1 and 2 and misses on seeds 3 and 4 (125.0 and 131.3 MHz). The best worst-seed figure was 130.9 MHz, at f2de8fa. On seeds 2 to 4 the limit is now the wrap decision of the prefetch, which takes the issue of a second word as issue & word and so runs through the start conditions and the issue before the last-event term, switch_taken and the half register.
+
+```
+Info:      logic  0.21  1.53 Source u_prefetch.start_ready_LUT4_Z.F
+Info:      logic  0.21  3.08 Source u_prefetch.issue_LUT4_Z.F
+Info:      logic  0.21  4.84 Source u_prefetch.last_event_LUT4_B.F
+Info:      logic  0.21  5.87 Source switch_taken_LUT4_Z.F
+Info:    routing  1.20  7.67 Net u_prefetch.half_TRELLIS_FF_Q_DI_LUT4_Z_D[3] (76,20) -> (68,15)
+Info:      setup  0.00  8.00 Source u_prefetch.half_TRELLIS_FF_Q.DI
+ERROR: Max frequency for clock 'clk_sram': 125.03 MHz (FAIL at 133.01 MHz)
+```
+
+A second word is always requested, so issue & word equals word & read_ready, which comes from three flops and would take the start conditions and the issue out of that path. That change was not placed. On seed 1 the limit is the far buffer push of the credit pipe into the count of its own FIFO (7.42 ns).
+
+The other schedule units (sram_ctrl, sched_config, sched_lane) were not placed again. The crossing delays between clocks remain unbounded in these runs, as in section 4.
