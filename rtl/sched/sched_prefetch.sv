@@ -108,9 +108,9 @@ module sched_prefetch #(
   logic        restart_past;
 
   // The compare of the restart index with the last index is registered to
-  // keep it off the enable of seek_base. It is used in the last two clocks
-  // of the seek, a clock late, which is safe because the restart key and
-  // the list of the active half must stay static for the whole seek anyway.
+  // keep it off the enable of seek_base. It is used a clock late in the
+  // last two clocks of the seek. The restart key must not change during
+  // the seek, and the list of the active half has settled by then.
   always_ff @(posedge clk_sram or negedge rst_n) begin
     if (!rst_n) restart_past <= 1'b0;
     else        restart_past <= {1'b0, restart_index} > last_index;
