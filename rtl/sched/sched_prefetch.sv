@@ -156,6 +156,7 @@ module sched_prefetch #(
   logic        start_ready;
   logic        issue;
   logic        issue_first;
+  logic        second_issue;
   logic        wrap;
 
   // last_event is one clock behind index, which is enough because index
@@ -182,9 +183,12 @@ module sched_prefetch #(
   assign issue_first = start_ready & ~empty_list & read_ready & ~word;
   assign fetched     = issue_first;
 
+  // A second word is always requested, so its issue is word & read_ready,
+  // which keeps the start conditions out of the wrap and the index step.
   // An empty list holds at its start until a switch is requested, and a
   // switch from it takes effect one period later.
-  assign wrap         = (issue & word & last_event) | (settled & empty_list & switch_pending & ~single);
+  assign second_issue = word & read_ready;
+  assign wrap         = (second_issue & last_event) | (settled & empty_list & switch_pending & ~single);
   assign switch_taken = wrap & switch_pending & ~single;
 
   always_ff @(posedge clk_sram or negedge rst_n) begin
@@ -214,7 +218,7 @@ module sched_prefetch #(
         index <= '0;
         base  <= base + period;
         if (switch_taken) half <= next_half;
-      end else if (issue && word) begin
+      end else if (second_issue) begin
         index <= index + 1'b1;
       end
 
