@@ -105,6 +105,23 @@ module sched_prefetch #(
   logic [5:0]  seek_step;
   logic [31:0] seek_multiplier;
   logic [47:0] seek_base;
+  logic        restart_past;
+
+  // The compare of the restart index with the last index is registered to
+  // keep it off the enable of seek_base. It is used a clock late in the
+  // last two clocks of the seek. The restart key must not change during
+  // the seek, and the list of the active half has settled by then.
+  always_ff @(posedge clk_sram or negedge rst_n) begin
+    if (!rst_n) restart_past <= 1'b0;
+    else        restart_past <= {1'b0, restart_index} > last_index;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_sram or negedge rst_n)
+    if (rst_n && !started && seek_step > 6'd32)
+      assert (restart_past == ({1'b0, restart_index} > last_index))
+        else $error("sched_prefetch: restart key or list changed at the end of the seek");
+`endif
 
   always_ff @(posedge clk_sram or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,7 +139,7 @@ module sched_prefetch #(
         seek_base       <= {seek_base[46:0], 1'b0} + (seek_multiplier[31] ? period : '0);
       end else begin
         seek_done <= 1'b1;
-        if ({1'b0, restart_index} > last_index) seek_base <= seek_base + period;
+        if (restart_past) seek_base <= seek_base + period;
       end
     end
   end
@@ -135,8 +152,11 @@ module sched_prefetch #(
   logic [47:0] base;
   logic        last_event;
   logic        may_start;
+  (* keep *)
+  logic        start_ready;
   logic        issue;
   logic        issue_first;
+  logic        second_issue;
   logic        wrap;
 
   // last_event is one clock behind index, which is enough because index
@@ -146,7 +166,10 @@ module sched_prefetch #(
     last_event <= {1'b0, index} == last_index;
   end
 
-  assign may_start   = settled & bursting & has_free & context_ready & ~empty_list;
+  // start_ready is kept as a net of its own, so that the first-word issue
+  // stays two LUTs after flops on its long route to the busy counters.
+  assign start_ready = settled & bursting & has_free & context_ready;
+  assign may_start   = start_ready & ~empty_list;
   assign read_req    = word | may_start;
   assign read_addr   = single ? {index, word} : {half, index[17:0], word};
   assign issue       = read_req & read_ready;
@@ -157,12 +180,15 @@ module sched_prefetch #(
   // out of the issue path.
   assign free_last   = free == (FIFO_DEPTH_LOG2 + 2)'(1);
   assign exhausted   = ~freed & ((~has_free) | (free_last & issue_first));
-  assign issue_first = issue & ~word;
+  assign issue_first = start_ready & ~empty_list & read_ready & ~word;
   assign fetched     = issue_first;
 
+  // A second word is always requested, so its issue is word & read_ready,
+  // which keeps the start conditions out of the wrap and the index step.
   // An empty list holds at its start until a switch is requested, and a
   // switch from it takes effect one period later.
-  assign wrap         = (issue & word & last_event) | (settled & empty_list & switch_pending & ~single);
+  assign second_issue = word & read_ready;
+  assign wrap         = (second_issue & last_event) | (settled & empty_list & switch_pending & ~single);
   assign switch_taken = wrap & switch_pending & ~single;
 
   always_ff @(posedge clk_sram or negedge rst_n) begin
@@ -183,7 +209,7 @@ module sched_prefetch #(
 
       if (!started) begin
         base  <= seek_base;
-        index <= ({1'b0, restart_index} > last_index) ? '0 : restart_index;
+        index <= restart_past ? '0 : restart_index;
       end
 
       if (issue) word <= ~word;
@@ -192,7 +218,7 @@ module sched_prefetch #(
         index <= '0;
         base  <= base + period;
         if (switch_taken) half <= next_half;
-      end else if (issue && word) begin
+      end else if (second_issue) begin
         index <= index + 1'b1;
       end
 
