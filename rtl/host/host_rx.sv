@@ -46,39 +46,53 @@ module host_rx (
   } rx_state_t;
 
   rx_state_t  state;
+  rx_state_t  state_next;
   logic       outside;
   logic       in_frame;
-  logic [3:0] finish_step;
+  logic [9:0] finish_phase;
 
   assign in_frame = state == RX_FRAME && rx_valid;
 
-  // Counters, sums and CRCs start again in every state that precedes a
-  // frame, which keeps the SFD compare off their enables.
-  assign outside  = state != RX_FRAME && state != RX_FINISH;
+  always_comb begin
+    state_next = state;
+    unique case (state)
+      RX_IDLE: begin
+        if (rx_valid) begin
+          if (rx_data == 8'hD5)      state_next = RX_FRAME;
+          else if (rx_data == 8'h55) state_next = RX_PREAMBLE;
+          else                       state_next = RX_DISCARD;
+        end
+      end
+      RX_PREAMBLE: begin
+        if (!rx_valid)             state_next = RX_IDLE;
+        else if (rx_data == 8'hD5) state_next = RX_FRAME;
+        else if (rx_data != 8'h55) state_next = RX_DISCARD;
+      end
+      RX_FRAME:   if (!rx_valid) state_next = RX_FINISH;
+      RX_DISCARD: if (!rx_valid) state_next = RX_IDLE;
+      RX_FINISH:  if (finish_phase[9]) state_next = RX_IDLE;
+      default:    state_next = RX_IDLE;
+    endcase
+  end
 
+  // Counters, sums and CRCs start again in every state that precedes a
+  // frame, which keeps the SFD compare off their enables. outside is
+  // registered from the next state, because it clears or enables close to
+  // 300 flops, many of them through LSR.
   always_ff @(posedge clk_eth_rx or negedge rst_n) begin
     if (!rst_n) begin
-      state <= RX_IDLE;
+      state   <= RX_IDLE;
+      outside <= 1'b1;
     end else begin
-      unique case (state)
-        RX_IDLE: begin
-          if (rx_valid) begin
-            if (rx_data == 8'hD5)      state <= RX_FRAME;
-            else if (rx_data == 8'h55) state <= RX_PREAMBLE;
-            else                       state <= RX_DISCARD;
-          end
-        end
-        RX_PREAMBLE: begin
-          if (!rx_valid)             state <= RX_IDLE;
-          else if (rx_data == 8'hD5) state <= RX_FRAME;
-          else if (rx_data != 8'h55) state <= RX_DISCARD;
-        end
-        RX_FRAME:   if (!rx_valid) state <= RX_FINISH;
-        RX_DISCARD: if (!rx_valid) state <= RX_IDLE;
-        RX_FINISH:  if (finish_step == 4'd9) state <= RX_IDLE;
-        default:    state <= RX_IDLE;
-      endcase
+      state   <= state_next;
+      outside <= state_next != RX_FRAME && state_next != RX_FINISH;
     end
+  end
+
+  // One-hot step of the ten RX_FINISH cycles
+  always_ff @(posedge clk_eth_rx or negedge rst_n) begin
+    if (!rst_n) finish_phase <= '0;
+    else        finish_phase <= {finish_phase[8:0], state == RX_FRAME && !rx_valid};
   end
 
   // ==========================================================================
@@ -327,14 +341,8 @@ module host_rx (
   logic [15:0] total_length;
 
   assign head_done    = byte_head && byte_valid && past_head && head_step == 2'd0;
-  assign frame_over   = state == RX_FINISH && finish_step == 4'd0;
+  assign frame_over   = finish_phase[0];
   assign total_length = head_half(16);
-
-  always_ff @(posedge clk_eth_rx or negedge rst_n) begin
-    if (!rst_n) finish_step <= '0;
-    else if (state == RX_FINISH) finish_step <= finish_step + 4'd1;
-    else finish_step <= '0;
-  end
 
   always_ff @(posedge clk_eth_rx or negedge rst_n) begin
     if (!rst_n)         head_step <= '0;
@@ -381,12 +389,12 @@ module host_rx (
       ip_fold    <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
       udp_fold   <= {1'b0, udp_sum[15:0]} + {7'd0, udp_sum[25:16]};
     end
-    if (state == RX_FINISH && finish_step == 4'd1) begin
+    if (finish_phase[1]) begin
       ip_sum_ok  <= ip_fold[15:0] + {15'd0, ip_fold[16]} == 16'hFFFF;
       udp_sum_ok <= head_half(40) == 16'h0000 ||
                     udp_fold[15:0] + {15'd0, udp_fold[16]} == 16'hFFFF;
     end
-    if (state == RX_FINISH && finish_step == 4'd2) begin
+    if (finish_phase[2]) begin
       request_ok <= length_ok && fcs_ok && request_head_ok && fits && ip_sum_ok && udp_sum_ok &&
                     message_ok && have_slot;
       arp_ok     <= length_ok && fcs_ok && arp_head_ok;
@@ -412,10 +420,9 @@ module host_rx (
       arp_send      <= 1'b0;
     end else begin
       word_complete <= byte_payload && have_slot && byte_store && (byte_lane == 2'd3 || byte_last);
-      store_write   <= word_complete ||
-                       (request_ok && state == RX_FINISH && finish_step >= 4'd3 && finish_step <= 4'd7);
-      commit        <= request_ok && state == RX_FINISH && finish_step == 4'd8;
-      arp_send      <= arp_ok && !arp_busy && state == RX_FINISH && finish_step == 4'd8;
+      store_write   <= word_complete || (request_ok && |finish_phase[7:3]);
+      commit        <= request_ok && finish_phase[8];
+      arp_send      <= arp_ok && !arp_busy && finish_phase[8];
     end
   end
 
@@ -432,14 +439,14 @@ module host_rx (
       field_word <= SLOT_CRC;
     end
 
-    if (state == RX_FINISH && finish_step >= 4'd3 && finish_step <= 4'd7) begin
+    if (|finish_phase[7:3]) begin
       store_address <= {slot, field_word};
       store_data    <= fields[0];
       fields        <= fields >> 32;
       field_word    <= field_word + 9'd1;
     end
 
-    if (state == RX_FINISH && finish_step == 4'd8) begin
+    if (finish_phase[8]) begin
       commit_slot <= slot;
       arp_mac     <= {head_word(22), head_half(26)};
       arp_ip      <= head_word(28);
