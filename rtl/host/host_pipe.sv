@@ -375,6 +375,11 @@ module host_pipe (
   logic [8:0]       x_result_words;
   logic [7:0]       x_rule_status;
   logic [7:0]       x_reply_status;
+  logic             x_rule_ok;
+  logic             x_decide_finish;
+  logic             x_decide_fetch;
+  logic             x_reply_fetch;
+  logic             x_index_three;
   logic [7:0]       reply_status;
   logic             op_nop;
   logic             op_read;
@@ -446,21 +451,40 @@ module host_pipe (
   // fetch_room holds whether the queue and the reads in flight leave room
   // for one more read, worked out a clock ahead so the issue is one LUT.
   logic       fetch_room;
+  logic [2:0] count_kept;
+  logic [2:0] count_taken;
+  logic [3:0] used_kept;
+  logic       room_kept;
+  logic       room_taken;
   logic [2:0] count_next;
-  logic [3:0] used_next;
+  logic       room_next;
 
   assign fetch_issue = fetch_active & fetch_more & fetch_room;
 
+  // Count and room are worked out for both outcomes of fetch_take, which
+  // arrives late from the execute state, and fetch_take selects the result.
+  // A start empties the queue, and three reads in flight always leave room.
   always_comb begin
-    count_next = fetch_count + {2'd0, fetch_push} - {2'd0, fetch_take};
-    if (fetch_begin || fetch_end) count_next = '0;
-    used_next = {1'b0, count_next} + {3'd0, fetch_flight[0]} + {3'd0, fetch_flight[1]} +
-                {3'd0, fetch_issue};
+    count_kept  = fetch_end ? 3'd0 : fetch_count + {2'd0, fetch_push};
+    count_taken = fetch_end ? 3'd0 : fetch_count + {2'd0, fetch_push} - 3'd1;
+    used_kept   = {1'b0, fetch_count} + {3'd0, fetch_push} + {3'd0, fetch_flight[0]} +
+                  {3'd0, fetch_flight[1]} + {3'd0, fetch_issue};
+    room_kept   = fetch_end | (used_kept <= 4'd3);
+    room_taken  = fetch_end | (used_kept <= 4'd4);
+    count_next  = fetch_begin ? 3'd0 : fetch_take ? count_taken : count_kept;
+    room_next   = fetch_begin | (fetch_take ? room_taken : room_kept);
   end
 
   always_ff @(posedge clk_eth_tx or negedge rst_eth_tx_n) begin
-    if (!rst_eth_tx_n) fetch_room <= 1'b1;
-    else               fetch_room <= used_next <= 4'd3;
+    if (!rst_eth_tx_n) begin
+      fetch_room  <= 1'b1;
+      fetch_count <= '0;
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_room  <= room_next;
+      fetch_count <= count_next;
+      fetch_valid <= count_next != 3'd0;
+    end
   end
 
 `ifndef SYNTHESIS
@@ -468,8 +492,11 @@ module host_pipe (
     if (rst_eth_tx_n && fetch_room != ({1'b0, fetch_count} + {3'd0, fetch_flight[0]} +
                                        {3'd0, fetch_flight[1]} + {3'd0, fetch_flight[2]} <= 4'd3))
       $fatal(1, "host_pipe: fetch room out of step with the queue");
+
+  always_ff @(posedge clk_eth_tx or negedge rst_eth_tx_n)
+    if (rst_eth_tx_n && fetch_valid != (fetch_count != 3'd0))
+      $fatal(1, "host_pipe: fetch valid out of step with the queue");
 `endif
-  assign fetch_valid = fetch_count != 3'd0;
   assign fetch_word  = fetch_queue[fetch_head];
   assign fetch_push  = fetch_flight[2] & fetch_active;
 
@@ -480,7 +507,6 @@ module host_pipe (
       fetch_address <= '0;
       fetch_left    <= '0;
       fetch_flight  <= '0;
-      fetch_count   <= '0;
       fetch_queue   <= '0;
       fetch_head    <= '0;
       fetch_tail    <= '0;
@@ -497,21 +523,16 @@ module host_pipe (
         fetch_tail              <= fetch_tail + 2'd1;
       end
       if (fetch_take) fetch_head <= fetch_head + 2'd1;
-      fetch_count <= fetch_count + {2'd0, fetch_push} - {2'd0, fetch_take};
 
       if (fetch_begin) begin
         fetch_active  <= 1'b1;
         fetch_more    <= x_words != '0;
         fetch_address <= {x_request.slot, 9'd3};
         fetch_left    <= x_words;
-        fetch_count   <= '0;
         fetch_head    <= '0;
         fetch_tail    <= '0;
       end
-      if (fetch_end) begin
-        fetch_active <= 1'b0;
-        fetch_count  <= '0;
-      end
+      if (fetch_end) fetch_active <= 1'b0;
     end
   end
 
@@ -646,17 +667,10 @@ module host_pipe (
     begin
       unique case (x_state)
         XS_DECIDE: begin
-          if (x_rule_status != ST_OK) begin
-            finish        = 1'b1;
-            finish_status = x_rule_status;
-          end else if (op_nop || op_log_stop) begin
-            finish = 1'b1;
-          end else if (op_log_start) begin
-            finish       = 1'b1;
-            finish_words = 9'd1;
-          end else if (op_write && !touch_half0 && !touch_half1) begin
-            fetch_begin = 1'b1;
-          end
+          finish        = x_decide_finish;
+          finish_status = x_rule_status;
+          finish_words  = {8'd0, x_rule_ok & op_log_start};
+          fetch_begin   = x_decide_fetch;
         end
         XS_READ: begin
           if (x_empty) begin
@@ -682,15 +696,12 @@ module host_pipe (
           fetch_begin = sched_path_up;
         end
         XS_REPLY: begin
-          if (x_reply_status != ST_OK || op_swap) begin
-            finish        = 1'b1;
-            finish_status = x_reply_status;
-          end else begin
-            fetch_begin = 1'b1;
-          end
+          finish        = ~x_reply_fetch;
+          finish_status = x_reply_status;
+          fetch_begin   = x_reply_fetch;
         end
         XS_BANK_STATUS: begin
-          if (ctrl_ack && x_index == 9'd3) begin
+          if (ctrl_ack && x_index_three) begin
             finish       = 1'b1;
             finish_words = 9'd4;
           end
@@ -783,6 +794,11 @@ module host_pipe (
       x_result_words       <= '0;
       x_rule_status        <= '0;
       x_reply_status       <= '0;
+      x_rule_ok            <= 1'b0;
+      x_decide_finish      <= 1'b0;
+      x_decide_fetch       <= 1'b0;
+      x_reply_fetch        <= 1'b0;
+      x_index_three        <= 1'b0;
       op_nop               <= 1'b0;
       op_read              <= 1'b0;
       op_write             <= 1'b0;
@@ -878,6 +894,7 @@ module host_pipe (
             x_third_low    <= {6'd0, x_payload_bytes[10:2], 3'd0} +
                               {8'd0, x_payload_bytes[10:2], 1'b0} + {9'd0, x_payload_bytes[10:2]};
             x_index        <= '0;
+            x_index_three  <= 1'b0;
             x_address      <= x_request.arg[11:0];
             x_local        <= is_local(x_request.arg[11:0]);
             x_count        <= x_request.arg[24:16];
@@ -937,13 +954,18 @@ module host_pipe (
             x_state <= XS_RULE;
           end
 
+          // The outcome of XS_DECIDE is registered here with its status, so
+          // finish and fetch_begin read flags and compare no status.
           XS_RULE: begin
-            x_rule_status <= decide_status;
-            x_state       <= XS_DECIDE;
+            x_rule_status   <= decide_status;
+            x_rule_ok       <= decide_status == ST_OK;
+            x_decide_finish <= decide_status != ST_OK || op_nop || op_log_stop || op_log_start;
+            x_decide_fetch  <= decide_status == ST_OK && op_write && !touch_half0 && !touch_half1;
+            x_state         <= XS_DECIDE;
           end
 
           XS_DECIDE: begin
-            if (x_rule_status == ST_OK) begin
+            if (x_rule_ok) begin
               unique case (1'b1)
                 op_read:  x_state <= XS_READ;
                 op_write: begin
@@ -989,6 +1011,7 @@ module host_pipe (
                 buffer_write         <= 1'b1;
                 ctrl_req             <= 1'b0;
                 x_index              <= x_index + 9'd1;
+                x_index_three        <= x_index == 9'd2;
                 x_left               <= x_left - 9'd1;
                 x_empty              <= x_left == 9'd1;
                 x_address            <= next_address;
@@ -1009,12 +1032,13 @@ module host_pipe (
                     default: own_ip         <= fetch_word;
                   endcase
                 end
-                ctrl_req  <= 1'b0;
-                x_index   <= x_index + 9'd1;
-                x_left    <= x_left - 9'd1;
-                x_empty   <= x_left == 9'd1;
-                x_address <= next_address;
-                x_local   <= next_local;
+                ctrl_req      <= 1'b0;
+                x_index       <= x_index + 9'd1;
+                x_index_three <= x_index == 9'd2;
+                x_left        <= x_left - 9'd1;
+                x_empty       <= x_left == 9'd1;
+                x_address     <= next_address;
+                x_local       <= next_local;
               end else begin
                 ctrl_req     <= 1'b1;
               end
@@ -1027,6 +1051,7 @@ module host_pipe (
             if (ctrl_ack) begin
               ctrl_req       <= 1'b0;
               x_reply_status <= reply_status;
+              x_reply_fetch  <= reply_status == ST_OK && !op_swap;
               x_state        <= XS_REPLY;
             end
           end
@@ -1039,7 +1064,7 @@ module host_pipe (
           end
 
           XS_TABLE: begin
-            if (fetch_take) begin
+            if (table_push) begin
               table_next <= table_next + 10'd1;
               x_left     <= x_left - 9'd1;
               x_empty    <= x_left == 9'd1;
@@ -1053,9 +1078,9 @@ module host_pipe (
               x_state     <= XS_SCHED_RESTART;
             end else begin
               unique case (sched_step)
-                3'd0: if (fetch_take) begin sched_word0 <= fetch_word;      sched_step <= 3'd1; end
-                3'd1: if (fetch_take) begin sched_word1 <= fetch_word;      sched_step <= 3'd2; end
-                3'd2: if (fetch_take) begin sched_word2 <= fetch_word[7:0]; sched_step <= 3'd3; end
+                3'd0: if (fetch_valid) begin sched_word0 <= fetch_word;      sched_step <= 3'd1; end
+                3'd1: if (fetch_valid) begin sched_word1 <= fetch_word;      sched_step <= 3'd2; end
+                3'd2: if (fetch_valid) begin sched_word2 <= fetch_word[7:0]; sched_step <= 3'd3; end
                 3'd3: begin
                   if (sched_free) begin
                     sched_valid   <= 1'b1;
@@ -1112,9 +1137,10 @@ module host_pipe (
 
           XS_BANK_STATUS: begin
             if (ctrl_ack) begin
-              buffer_write <= 1'b1;
-              x_index      <= x_index + 9'd1;
-              ctrl_req     <= 1'b0;
+              buffer_write  <= 1'b1;
+              x_index       <= x_index + 9'd1;
+              x_index_three <= x_index == 9'd2;
+              ctrl_req      <= 1'b0;
             end else begin
               ctrl_req <= 1'b1;
             end
