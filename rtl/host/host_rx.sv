@@ -309,21 +309,20 @@ module host_rx (
   // ==========================================================================
   // The header fields are checked in the two cycles after byte 41, while at
   // least 22 more bytes of the frame arrive. The frame's end adds the FCS,
-  // the length and the folded sums.
+  // the length and the folded sums. Addresses are compared in 16-bit parts,
+  // each with its share of the crossed host address and its reset value.
   logic        head_done;
   logic [1:0]  head_step;
-  logic        mac_high_ok;
-  logic        mac_low_ok;
-  logic        mac_high_ones;
-  logic        mac_low_ones;
+  logic [2:0]  mac_ok;
+  logic [2:0]  mac_ones;
   logic        ethertype_ipv4;
   logic        ethertype_arp;
   logic        ipv4_header_ok;
-  logic        ipv4_target_ok;
+  logic [1:0]  ipv4_target_ok;
   logic        udp_port_ok;
   logic        udp_length_ok;
   logic        arp_header_ok;
-  logic        arp_target_ok;
+  logic [1:0]  arp_target_ok;
   logic [15:0] datagram_end;
   logic        request_head_ok;
   logic        arp_head_ok;
@@ -358,27 +357,27 @@ module host_rx (
       arp_head_ok     <= 1'b0;
     end
     if (head_step == 2'd1) begin
-      mac_high_ok    <= head[HEAD_BYTES*8-1 -: 24] == host_mac[47:24];
-      mac_low_ok     <= head[HEAD_BYTES*8-25 -: 24] == host_mac[23:0];
-      mac_high_ones  <= head[HEAD_BYTES*8-1 -: 24] == 24'hFF_FFFF;
-      mac_low_ones   <= head[HEAD_BYTES*8-25 -: 24] == 24'hFF_FFFF;
+      for (int part = 0; part < 3; part++) begin
+        mac_ok[part]   <= head_half(4 - 2 * part) == host_mac[16 * part +: 16];
+        mac_ones[part] <= head_half(4 - 2 * part) == 16'hFFFF;
+      end
       ethertype_ipv4 <= head_half(12) == 16'h0800;
       ethertype_arp  <= head_half(12) == 16'h0806;
       ipv4_header_ok <= head_byte(14) == 8'h45 && (head_half(20) & 16'h3FFF) == 16'h0000 &&
                         head_byte(23) == 8'd17;
-      ipv4_target_ok <= head_word(30) == host_ip;
+      ipv4_target_ok <= {head_half(30) == host_ip[31:16], head_half(32) == host_ip[15:0]};
       udp_port_ok    <= head_half(36) == REQUEST_PORT;
       udp_length_ok  <= udp_length_big && total_length == udp_length_ip;
       arp_header_ok  <= head_half(14) == 16'h0001 && head_half(16) == 16'h0800 &&
                         head_half(18) == 16'h0604 && head_half(20) == 16'h0001;
-      arp_target_ok  <= head_word(38) == host_ip;
+      arp_target_ok  <= {head_half(38) == host_ip[31:16], head_half(40) == host_ip[15:0]};
       datagram_end   <= total_length + 16'd18;
     end
     if (head_step == 2'd2) begin
-      request_head_ok <= mac_high_ok && mac_low_ok && ethertype_ipv4 && ipv4_header_ok &&
-                         ipv4_target_ok && udp_port_ok && udp_length_ok;
-      arp_head_ok     <= ((mac_high_ok && mac_low_ok) || (mac_high_ones && mac_low_ones)) &&
-                         ethertype_arp && arp_header_ok && arp_target_ok;
+      request_head_ok <= &mac_ok && ethertype_ipv4 && ipv4_header_ok && &ipv4_target_ok &&
+                         udp_port_ok && udp_length_ok;
+      arp_head_ok     <= (&mac_ok || &mac_ones) && ethertype_arp && arp_header_ok &&
+                         &arp_target_ok;
     end
 
     if (frame_over) begin
@@ -411,6 +410,14 @@ module host_rx (
   logic [8:0]       field_word;
   logic             word_complete;
   logic [10:0]      word_slot;
+  logic             field_store;
+
+  // field_store is |finish_phase[7:3] taken from the phase a cycle early,
+  // because it enables the 212 flops of the slot fields and store port.
+  always_ff @(posedge clk_eth_rx or negedge rst_n) begin
+    if (!rst_n) field_store <= 1'b0;
+    else        field_store <= |finish_phase[6:2];
+  end
 
   always_ff @(posedge clk_eth_rx or negedge rst_n) begin
     if (!rst_n) begin
@@ -420,7 +427,7 @@ module host_rx (
       arp_send      <= 1'b0;
     end else begin
       word_complete <= byte_payload && have_slot && byte_store && (byte_lane == 2'd3 || byte_last);
-      store_write   <= word_complete || (request_ok && |finish_phase[7:3]);
+      store_write   <= word_complete || (request_ok && field_store);
       commit        <= request_ok && finish_phase[8];
       arp_send      <= arp_ok && !arp_busy && finish_phase[8];
     end
@@ -439,7 +446,7 @@ module host_rx (
       field_word <= SLOT_CRC;
     end
 
-    if (|finish_phase[7:3]) begin
+    if (field_store) begin
       store_address <= {slot, field_word};
       store_data    <= fields[0];
       fields        <= fields >> 32;
