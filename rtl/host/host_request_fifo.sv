@@ -100,16 +100,18 @@ module host_request_fifo (
     end
   end
 
-  assign pop           = request_pop & request_valid;
-  assign request_valid = queued != 3'd0;
-  assign request_slot  = queue[0];
+  assign pop          = request_pop & request_valid;
+  assign request_slot = queue[0];
 
+  // request_valid is queued != 0 kept in its own flop, because it gates the
+  // loads of the whole request in the pipeline.
   always_ff @(posedge clk_eth_tx or negedge rst_eth_tx_n) begin
     if (!rst_eth_tx_n) begin
-      seen     <= '0;
-      released <= '0;
-      queue    <= '0;
-      queued   <= '0;
+      seen          <= '0;
+      released      <= '0;
+      queue         <= '0;
+      queued        <= '0;
+      request_valid <= 1'b0;
     end else begin
       if (arrival) seen[arrival_slot] <= ~seen[arrival_slot];
       if (release_valid) released[release_slot] <= ~released[release_slot];
@@ -117,7 +119,8 @@ module host_request_fifo (
       // Queue shift and append
       if (pop) queue <= {2'd0, queue[3:1]};
       if (arrival) queue[2'(queued - 3'(pop))] <= arrival_slot;
-      queued <= queued + 3'(arrival) - 3'(pop);
+      queued        <= queued + 3'(arrival) - 3'(pop);
+      request_valid <= queued + 3'(arrival) - 3'(pop) != 3'd0;
     end
   end
 

@@ -206,9 +206,12 @@ module host_tx (
   logic                   last_word;
   logic                   last_header;
   logic [5:0]             header_left;
+  logic                   header_load;
 
   // A word is read two cycles after its address, so read_now marks the
-  // address and read_ready the data.
+  // address and read_ready the data. header_load marks step 6 of
+  // TX_PREAMBLE from a register, because it enables and selects all 464
+  // header bits.
   assign read_word           = (kind == FRAME_LOG) ? log_read_data : buffer_read_data;
   assign buffer_read_address = {read_buffer, word_index[7:0]};
   assign log_read_address    = word_index;
@@ -232,6 +235,7 @@ module host_tx (
       last_word    <= 1'b0;
       last_header  <= 1'b0;
       header_left  <= '0;
+      header_load  <= 1'b0;
       job_done     <= 1'b0;
       log_done     <= 1'b0;
       own_mac      <= RESET_MAC;
@@ -244,6 +248,7 @@ module host_tx (
       read_now    <= 1'b0;
       read_issued <= read_now;
       read_ready  <= read_issued;
+      header_load <= state == TX_PREAMBLE && step == 6'd5;
       if (read_ready) next_word <= read_word;
 
       unique case (state)
@@ -258,7 +263,7 @@ module host_tx (
           lane_kind <= LANE_PREAMBLE;
           lane_byte <= (step == 6'd7) ? 8'hD5 : 8'h55;
           step      <= step + 6'd1;
-          if (step == 6'd6) begin
+          if (header_load) begin
             if (kind == FRAME_ARP) begin
               header <= {dest_mac, source_mac, 16'h0806, 16'h0001, 16'h0800, 8'h06, 8'h04,
                          16'h0002, source_mac, source_ip, dest_mac, dest_ip, 128'd0};
