@@ -165,9 +165,123 @@ On seed 6 the same start ends at an LSR of the FCS register. The logic
 of these paths was not changed, and their routing makes up 5.1 to 5.3 ns,
 but clk_eth_rx is not shown to be unharmed by the change.
 
+## 6. Execute decisions and high-fanout enables
+
+The run of commit 00af7f3 on seeds 1 to 6 is the baseline of this change,
+and it repeats the figures after the change of section 5 exactly. Seeds 5
+and 6 were given on the command line, as in
+`make -j6 host-ooc HOST_OOC_SEEDS="1 2 3 4 5 6"`.
+
+On clk_eth_rx, seeds 1, 3 and 6 were limited by the outside flag of the
+receive pipeline, which was decoded from the frame state through two LUTs
+and clears or enables close to 300 flops, many of them through LSR. On
+clk_eth_tx every seed was limited by the execute stage of host_pipe, with
+five to seven LUTs from a synchronizer or an X-stage register through the
+take or finish decision into the count and room of the payload fetch
+queue. Seed 3 is given as an example:
+
+```
+clk-to-q  0.46  0.46 Source u_sram_write.u_path_sync.chain_TRELLIS_FF_DI.Q
+logic     0.21  1.71 Source u_pipe.table_push_LUT4_D_1_C_LUT4_Z_1_D_LUT4_Z.F
+logic     0.21  3.85 Source u_pipe.table_push_LUT4_D_1.F
+logic     0.21  7.36 Source u_pipe.fetch_issue_LUT4_Z_C_TRELLIS_FF_Q_DI_LUT4_Z.F
+setup     0.00  7.48 Source u_pipe.fetch_issue_LUT4_Z_C_TRELLIS_FF_Q.DI
+1.92 ns logic, 5.57 ns routing
+```
+
+The fix was made in four commits, none of which changes the cycle
+behaviour at the ports or registers:
+
+- 95ad1cb registers outside from the next frame state and steps
+  RX_FINISH with a one-hot shift register.
+- 4d9dbc6 registers the outcomes of XS_DECIDE and XS_REPLY with their
+  statuses, and x_index == 3 with x_index. The fetch queue's count, valid
+  flag and room are formed for both outcomes of fetch_take, and the table
+  and schedule arms use their own take conditions.
+- 1405e67 compares the receive MAC and IPv4 addresses in 16-bit parts and
+  registers the enable of the slot fields and store port a cycle ahead.
+- 5c705af registers the header load of host_tx, which enables and
+  selects 464 flops, and the request FIFO's request_valid, which gates the
+  load of a whole request in D.
+
+The run of 4d9dbc6 showed the next limits, all on high-fanout enables: the
+header load on clk_eth_tx seeds 2, 5 and 6, the D load on seed 1, the RX
+finish step into the store address on clk_eth_rx seed 4 and the source
+capture of the ARP crossing on seed 5. The last two commits were made from
+these reports. The logic of the runs is given in the following table.
+
+| Run | Commit | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|
+| Before | 00af7f3 | 4,163 | 447 | 6,676 | 15 | 8 |
+| Step | 4d9dbc6 | 4,157 | 447 | 6,689 | 15 | 8 |
+| After | 5c705af | 4,160 | 447 | 6,696 | 15 | 8 |
+
+The achieved frequencies of the Ethernet clocks in MHz are given in the
+following table.
+
+| Seed | clk_eth_tx 00af7f3 | clk_eth_tx 4d9dbc6 | clk_eth_tx 5c705af | clk_eth_rx 00af7f3 | clk_eth_rx 4d9dbc6 | clk_eth_rx 5c705af |
+|---|---|---|---|---|---|---|
+| 1 | 135.43 | 157.31 | 149.72 | 148.57 | 181.49 | 172.62 |
+| 2 | 143.35 | 151.88 | 166.83 | 168.61 | 191.20 | 174.22 |
+| 3 | 133.67 | 156.54 | 166.78 | 153.37 | 168.18 | 167.95 |
+| 4 | 140.67 | 160.95 | 166.75 | 168.29 | 163.03 | 175.59 |
+| 5 | 148.57 | 156.47 | 165.78 | 172.62 | 158.63 | 186.46 |
+| 6 | 146.82 | 159.69 | 156.45 | 155.71 | 175.96 | 172.47 |
+
+The other two clocks are given in MHz in the following table.
+
+| Seed | clk_sram 00af7f3 | clk_sram 5c705af | clk_ctrl 00af7f3 | clk_ctrl 5c705af |
+|---|---|---|---|---|
+| 1 | 163.93 | 154.80 | 210.13 | 235.24 |
+| 2 | 205.13 | 195.05 | 195.47 | 206.57 |
+| 3 | 166.20 | 211.06 | 201.29 | 189.83 |
+| 4 | 189.36 | 171.50 | 254.39 | 186.74 |
+| 5 | 206.27 | 177.21 | 234.36 | 216.92 |
+| 6 | 169.89 | 174.83 | 190.22 | 205.93 |
+
+After 5c705af both Ethernet clocks are above the figures of section 2
+(clk_eth_tx 143.91 to 156.64 MHz, clk_eth_rx 161.84 MHz at the least).
+clk_eth_rx meets 166 MHz on every seed, and its lowest
+path (seed 3) is the constant compare of the ARP header fields. clk_eth_tx
+meets 166 MHz on seeds 2 to 4 and misses it on seeds 1, 5 and 6, by up to
+10%. Seed 5 is limited by ctrl_ack through five LUTs of the execute
+decisions, and seed 6 by ctrl_ack through fetch_take into the fetch count,
+with six LUTs. Seed 1 is limited by the push of the schedule write FIFO,
+whose LUT is placed beside the FIFO's LUT RAM, far from the pointers it
+feeds back to:
+
+```
+clk-to-q  0.46  0.46 Source u_sram_write.u_fifo.push_LUT4_Z_D_TRELLIS_FF_Q.Q
+routing   2.00  2.46 Net u_sram_write.u_fifo.push_LUT4_Z_D[1] (59,24) -> (45,6)
+logic     0.21  2.66 Source u_sram_write.u_fifo.push_LUT4_Z.F
+routing   2.03  4.69 Net u_sram_write.push_LUT4_C_Z_LUT4_Z_B[2] (45,6) -> (59,25)
+setup     0.00  6.68 Source u_sram_write.u_fifo.push_LUT4_Z_D_TRELLIS_FF_Q.DI
+1.50 ns logic, 5.18 ns routing
+```
+
+A third attempt registered wr_ready of the write FIFO for both outcomes of
+the push and selected them by the registered push after the flops. Its
+run gave clk_eth_tx of 166.89, 151.91, 159.72, 155.71, 167.98 and 147.43
+MHz on seeds 1 to 6. Seed 1 lost the push path and met the target, but the
+lowest seed fell to 147.43 MHz and only two seeds met the target, so the
+change was not kept. Its limits were the job queue push, the own address
+load of host_tx, the fetch room and the finish decision. The LUT depth
+after mapping follows the RTL only loosely, because ABC9 in synth_ecp5
+trades depth for area on every cone shorter than the longest path of the
+design. Counted on the synthesized netlists, that attempt had five
+clk_eth_tx flop inputs six LUTs deep, against two for 5c705af.
+
+The host unit tests passed on 4d9dbc6 and 5c705af, and `make model`
+passed. The outputs of host_rx, host_pipe and host_core and the SRAM write
+port were also compared cycle by cycle with those of 00af7f3 over every
+unit test run (76 pipeline runs and 10 port runs). The only difference
+was in have_slot, an internal flop without reset that was probed as well,
+in the first clk_eth_rx cycle before the first reset. The probe copies of
+the testbenches used for that comparison were not kept.
+
 ## Not checked
 
 The RGMII DDR cells and their I/O timing are not in this run. The full
-device times them in `make pnr`, which was not run for this change. The
-MDIO master sits in clk_ctrl outside host_core and is not in this run
-either.
+device times them in `make pnr`, which was not run for this change or for
+the changes of section 6. The MDIO master sits in clk_ctrl outside
+host_core and is not in this run either.
