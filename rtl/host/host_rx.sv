@@ -46,39 +46,53 @@ module host_rx (
   } rx_state_t;
 
   rx_state_t  state;
+  rx_state_t  state_next;
   logic       outside;
   logic       in_frame;
-  logic [3:0] finish_step;
+  logic [9:0] finish_phase;
 
   assign in_frame = state == RX_FRAME && rx_valid;
 
-  // Counters, sums and CRCs start again in every state that precedes a
-  // frame, which keeps the SFD compare off their enables.
-  assign outside  = state != RX_FRAME && state != RX_FINISH;
+  always_comb begin
+    state_next = state;
+    unique case (state)
+      RX_IDLE: begin
+        if (rx_valid) begin
+          if (rx_data == 8'hD5)      state_next = RX_FRAME;
+          else if (rx_data == 8'h55) state_next = RX_PREAMBLE;
+          else                       state_next = RX_DISCARD;
+        end
+      end
+      RX_PREAMBLE: begin
+        if (!rx_valid)             state_next = RX_IDLE;
+        else if (rx_data == 8'hD5) state_next = RX_FRAME;
+        else if (rx_data != 8'h55) state_next = RX_DISCARD;
+      end
+      RX_FRAME:   if (!rx_valid) state_next = RX_FINISH;
+      RX_DISCARD: if (!rx_valid) state_next = RX_IDLE;
+      RX_FINISH:  if (finish_phase[9]) state_next = RX_IDLE;
+      default:    state_next = RX_IDLE;
+    endcase
+  end
 
+  // Counters, sums and CRCs start again in every state that precedes a
+  // frame, which keeps the SFD compare off their enables. outside is
+  // registered from the next state, because it clears or enables close to
+  // 300 flops, many of them through LSR.
   always_ff @(posedge clk_eth_rx or negedge rst_n) begin
     if (!rst_n) begin
-      state <= RX_IDLE;
+      state   <= RX_IDLE;
+      outside <= 1'b1;
     end else begin
-      unique case (state)
-        RX_IDLE: begin
-          if (rx_valid) begin
-            if (rx_data == 8'hD5)      state <= RX_FRAME;
-            else if (rx_data == 8'h55) state <= RX_PREAMBLE;
-            else                       state <= RX_DISCARD;
-          end
-        end
-        RX_PREAMBLE: begin
-          if (!rx_valid)             state <= RX_IDLE;
-          else if (rx_data == 8'hD5) state <= RX_FRAME;
-          else if (rx_data != 8'h55) state <= RX_DISCARD;
-        end
-        RX_FRAME:   if (!rx_valid) state <= RX_FINISH;
-        RX_DISCARD: if (!rx_valid) state <= RX_IDLE;
-        RX_FINISH:  if (finish_step == 4'd9) state <= RX_IDLE;
-        default:    state <= RX_IDLE;
-      endcase
+      state   <= state_next;
+      outside <= state_next != RX_FRAME && state_next != RX_FINISH;
     end
+  end
+
+  // One-hot step of the ten RX_FINISH cycles
+  always_ff @(posedge clk_eth_rx or negedge rst_n) begin
+    if (!rst_n) finish_phase <= '0;
+    else        finish_phase <= {finish_phase[8:0], state == RX_FRAME && !rx_valid};
   end
 
   // ==========================================================================
@@ -295,21 +309,20 @@ module host_rx (
   // ==========================================================================
   // The header fields are checked in the two cycles after byte 41, while at
   // least 22 more bytes of the frame arrive. The frame's end adds the FCS,
-  // the length and the folded sums.
+  // the length and the folded sums. Addresses are compared in 16-bit parts,
+  // each with its share of the crossed host address and its reset value.
   logic        head_done;
   logic [1:0]  head_step;
-  logic        mac_high_ok;
-  logic        mac_low_ok;
-  logic        mac_high_ones;
-  logic        mac_low_ones;
+  logic [2:0]  mac_ok;
+  logic [2:0]  mac_ones;
   logic        ethertype_ipv4;
   logic        ethertype_arp;
   logic        ipv4_header_ok;
-  logic        ipv4_target_ok;
+  logic [1:0]  ipv4_target_ok;
   logic        udp_port_ok;
   logic        udp_length_ok;
   logic        arp_header_ok;
-  logic        arp_target_ok;
+  logic [1:0]  arp_target_ok;
   logic [15:0] datagram_end;
   logic        request_head_ok;
   logic        arp_head_ok;
@@ -327,14 +340,8 @@ module host_rx (
   logic [15:0] total_length;
 
   assign head_done    = byte_head && byte_valid && past_head && head_step == 2'd0;
-  assign frame_over   = state == RX_FINISH && finish_step == 4'd0;
+  assign frame_over   = finish_phase[0];
   assign total_length = head_half(16);
-
-  always_ff @(posedge clk_eth_rx or negedge rst_n) begin
-    if (!rst_n) finish_step <= '0;
-    else if (state == RX_FINISH) finish_step <= finish_step + 4'd1;
-    else finish_step <= '0;
-  end
 
   always_ff @(posedge clk_eth_rx or negedge rst_n) begin
     if (!rst_n)         head_step <= '0;
@@ -350,27 +357,27 @@ module host_rx (
       arp_head_ok     <= 1'b0;
     end
     if (head_step == 2'd1) begin
-      mac_high_ok    <= head[HEAD_BYTES*8-1 -: 24] == host_mac[47:24];
-      mac_low_ok     <= head[HEAD_BYTES*8-25 -: 24] == host_mac[23:0];
-      mac_high_ones  <= head[HEAD_BYTES*8-1 -: 24] == 24'hFF_FFFF;
-      mac_low_ones   <= head[HEAD_BYTES*8-25 -: 24] == 24'hFF_FFFF;
+      for (int part = 0; part < 3; part++) begin
+        mac_ok[part]   <= head_half(4 - 2 * part) == host_mac[16 * part +: 16];
+        mac_ones[part] <= head_half(4 - 2 * part) == 16'hFFFF;
+      end
       ethertype_ipv4 <= head_half(12) == 16'h0800;
       ethertype_arp  <= head_half(12) == 16'h0806;
       ipv4_header_ok <= head_byte(14) == 8'h45 && (head_half(20) & 16'h3FFF) == 16'h0000 &&
                         head_byte(23) == 8'd17;
-      ipv4_target_ok <= head_word(30) == host_ip;
+      ipv4_target_ok <= {head_half(30) == host_ip[31:16], head_half(32) == host_ip[15:0]};
       udp_port_ok    <= head_half(36) == REQUEST_PORT;
       udp_length_ok  <= udp_length_big && total_length == udp_length_ip;
       arp_header_ok  <= head_half(14) == 16'h0001 && head_half(16) == 16'h0800 &&
                         head_half(18) == 16'h0604 && head_half(20) == 16'h0001;
-      arp_target_ok  <= head_word(38) == host_ip;
+      arp_target_ok  <= {head_half(38) == host_ip[31:16], head_half(40) == host_ip[15:0]};
       datagram_end   <= total_length + 16'd18;
     end
     if (head_step == 2'd2) begin
-      request_head_ok <= mac_high_ok && mac_low_ok && ethertype_ipv4 && ipv4_header_ok &&
-                         ipv4_target_ok && udp_port_ok && udp_length_ok;
-      arp_head_ok     <= ((mac_high_ok && mac_low_ok) || (mac_high_ones && mac_low_ones)) &&
-                         ethertype_arp && arp_header_ok && arp_target_ok;
+      request_head_ok <= &mac_ok && ethertype_ipv4 && ipv4_header_ok && &ipv4_target_ok &&
+                         udp_port_ok && udp_length_ok;
+      arp_head_ok     <= (&mac_ok || &mac_ones) && ethertype_arp && arp_header_ok &&
+                         &arp_target_ok;
     end
 
     if (frame_over) begin
@@ -381,12 +388,12 @@ module host_rx (
       ip_fold    <= {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
       udp_fold   <= {1'b0, udp_sum[15:0]} + {7'd0, udp_sum[25:16]};
     end
-    if (state == RX_FINISH && finish_step == 4'd1) begin
+    if (finish_phase[1]) begin
       ip_sum_ok  <= ip_fold[15:0] + {15'd0, ip_fold[16]} == 16'hFFFF;
       udp_sum_ok <= head_half(40) == 16'h0000 ||
                     udp_fold[15:0] + {15'd0, udp_fold[16]} == 16'hFFFF;
     end
-    if (state == RX_FINISH && finish_step == 4'd2) begin
+    if (finish_phase[2]) begin
       request_ok <= length_ok && fcs_ok && request_head_ok && fits && ip_sum_ok && udp_sum_ok &&
                     message_ok && have_slot;
       arp_ok     <= length_ok && fcs_ok && arp_head_ok;
@@ -403,6 +410,14 @@ module host_rx (
   logic [8:0]       field_word;
   logic             word_complete;
   logic [10:0]      word_slot;
+  logic             field_store;
+
+  // field_store is |finish_phase[7:3] taken from the phase a cycle early,
+  // because it enables the 212 flops of the slot fields and store port.
+  always_ff @(posedge clk_eth_rx or negedge rst_n) begin
+    if (!rst_n) field_store <= 1'b0;
+    else        field_store <= |finish_phase[6:2];
+  end
 
   always_ff @(posedge clk_eth_rx or negedge rst_n) begin
     if (!rst_n) begin
@@ -412,10 +427,9 @@ module host_rx (
       arp_send      <= 1'b0;
     end else begin
       word_complete <= byte_payload && have_slot && byte_store && (byte_lane == 2'd3 || byte_last);
-      store_write   <= word_complete ||
-                       (request_ok && state == RX_FINISH && finish_step >= 4'd3 && finish_step <= 4'd7);
-      commit        <= request_ok && state == RX_FINISH && finish_step == 4'd8;
-      arp_send      <= arp_ok && !arp_busy && state == RX_FINISH && finish_step == 4'd8;
+      store_write   <= word_complete || (request_ok && field_store);
+      commit        <= request_ok && finish_phase[8];
+      arp_send      <= arp_ok && !arp_busy && finish_phase[8];
     end
   end
 
@@ -432,14 +446,14 @@ module host_rx (
       field_word <= SLOT_CRC;
     end
 
-    if (state == RX_FINISH && finish_step >= 4'd3 && finish_step <= 4'd7) begin
+    if (field_store) begin
       store_address <= {slot, field_word};
       store_data    <= fields[0];
       fields        <= fields >> 32;
       field_word    <= field_word + 9'd1;
     end
 
-    if (state == RX_FINISH && finish_step == 4'd8) begin
+    if (finish_phase[8]) begin
       commit_slot <= slot;
       arp_mac     <= {head_word(22), head_half(26)};
       arp_ip      <= head_word(28);
