@@ -188,14 +188,24 @@ activation of either half, so a switch, whose new half starts again at
 index 0, moves a lane's keys on to the next iteration and never back. RUN
 set again after a clear starts the list at fetch key 0/0 (section *Fault
 Schedule*), so its events whose positions have gone by are retired LATE.
-Each lane keeps a mark, the key of the last event it issued or retired.
-After a stop the marks are loaded from clk_ctrl, where they are the keys of
-the last event that each lane logged. A retired entry behind an unconfirmed
-one is not logged at the stop and moves no mark, so it is replayed and
-retired again. The marks are void while RUN is clear, and the key of the
-restart checkpoint is void from then until the next stop, so no event of a
-list that RUN starts again is dropped, and its prefetch starts at 0/0 even
-in a resumed run.
+clk_ctrl keeps a mark for each lane, the key of the last event that the
+lane logged. A retired entry behind an unconfirmed one is not logged at the
+stop and moves no mark, so it is replayed and retired again. Each scheduler
+compares its heads with its own copy of the mark in clk_core. The copies
+are loaded by a handshake while the schedule path is held in reset on the
+clk_core side, at every core start and after every path reset (RUN cleared,
+a reset of clk_sram alone), and the path leaves reset only once they are
+loaded. clk_ctrl answers a load only after the record builder has taken
+every issue entry written before the path reset, so a copy holds the key of
+every event that its lane issued before. The copies never change while the
+path runs.
+
+The marks are void while RUN is clear. The first load answered after RUN
+was cleared gives void copies and voids the marks in clk_ctrl, so a record
+of the cleared list never reaches a mark that the new list is compared
+with, and no event of a list that RUN starts again is dropped. The key of
+the restart checkpoint is void from the clear until the next stop, so the
+prefetch of such a list starts at 0/0 even in a resumed run.
 
 A scheduler recovers the iteration of its head from the index, since an
 index not above that of the event before it starts the next iteration. At a

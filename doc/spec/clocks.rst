@@ -185,7 +185,12 @@ clk_sram    clk_ctrl    events fetched from each half,     sync_bits, 2 stages, 
 clk_ctrl    link        static configuration: LINK_CFG,    none, false path in the        written only while the link is down (see below)
             domains     ALIGN_LEN, TPS1_LEN, TPS2_LEN,     timing model
                         SKEW0 to SKEW3, armed training
-                        fields, restart state and marks
+                        fields, restart state
+clk_core    clk_ctrl    mark load request                  handshake_sync, 3 stages, one  sent only once the path reset has taken effect in
+                                                           more than the issue FIFO       clk_core, so every issue entry written before it is
+                                                           pointers                       at the read side when the request arrives
+clk_ctrl    clk_core    lane marks                         handshake_sync                 loaded only while the clk_core side of the schedule
+                                                                                          path is held in reset, asserted by the testbench
 clk_ctrl    clk_sram    restart key (fetch key of the      none, quasi-static, false      held from the release of the schedule path reset
                         resume checkpoint)                 path in the timing model       until the prefetch reads its first event, asserted
                                                                                           by the testbench (see below)
@@ -218,11 +223,12 @@ write reaches LINK_CFG, ALIGN_LEN, TPS1_LEN, TPS2_LEN or SKEW0 to SKEW3
 while rst_core_n is released and LINK_STATE is not IDLE. A test that wants
 such a write must expect the assertion. The fields of an armed training
 entry cannot change, because the register file ignores writes to them, and
-the testbench asserts that as well. The restart state and the marks that
-link control hands to the core (section *Card Clock Loss*) change only when
-a stop has been drained, while clk_core is stopped, and the prefetch takes
-the restart key in the first cycles after the schedule path leaves reset,
-which follows that change by at least the relock. The testbench asserts in
+the testbench asserts that as well. The restart state that link control
+hands to the core (section *Card Clock Loss*) changes only when a stop has
+been drained, while clk_core is stopped, except that RUN cleared voids the
+restart key while the schedule path is in reset. The prefetch takes the
+restart key in the first cycles after the schedule path leaves reset, which
+follows a drained stop by at least the relock. The testbench asserts in
 every top-level case that the restart key at the prefetch does not change
 in any clk_sram cycle from the release of the prefetch reset until the
 prefetch starts reading, and a case fails if it saw no such cycle.
@@ -261,11 +267,12 @@ rst_sram_n              power-on, system PLL      The card monitor is reset with
                                                   a unit, the lane schedulers drop the events in their
                                                   queues, and the stream runs on without new events. The
                                                   schedule write FIFO refuses host writes. After the release
-                                                  the prefetch restarts at the fetch key of the last
-                                                  checkpoint, and the schedulers drop every event at or
-                                                  before their own marks (section *Card Clock Loss*). Events
-                                                  whose positions pass meanwhile are retired with status
-                                                  LATE.
+                                                  the lanes load their marks once every event issued before
+                                                  the reset is logged, the prefetch restarts at the restart
+                                                  key (0/0 in a run that did not resume), and the schedulers
+                                                  drop every event at or before their marks (section *Card
+                                                  Clock Loss*). Events whose positions pass meanwhile are
+                                                  retired with status LATE.
 rst_ctrl_n              power-on, system PLL      The register file returns to its reset values, and link
                         lock                      control, being in reset, holds both link domains in
                                                   reset, so the bus is idle. Every FIFO touching clk_ctrl
@@ -302,7 +309,10 @@ each side, made by joint_reset. Each side's unit reset asserts and releases
 on an edge of its own clock, or asserts at once with that side's domain
 reset, so no flop outside the unit sees a unit flop cleared in the middle of
 a cycle by another clock. The schedule path reset is started on the
-clk_sram side by RUN cleared, and on either side by its domain reset.
+clk_sram side by RUN cleared, and on either side by its domain reset. The
+clk_core side holds it from every core start and every reset that the
+clk_sram side starts until the lanes' mark copies are loaded (section
+*Card Clock Loss*).
 
 A side that starts a unit reset holds it until the other side has copied
 the hold back through a synchronizer. The other side enters reset on its

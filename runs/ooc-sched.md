@@ -197,6 +197,34 @@ Info:      setup  0.00  8.00 Source u_prefetch.half_TRELLIS_FF_Q.DI
 ERROR: Max frequency for clock 'clk_sram': 125.03 MHz (FAIL at 133.01 MHz)
 ```
 
-A second word is always requested, so issue & word equals word & read_ready, which comes from three flops and would take the start conditions and the issue out of that path. That change was not placed. On seed 1 the limit is the far buffer push of the credit pipe into the count of its own FIFO (7.42 ns).
+A second word is always requested, so issue & word equals word & read_ready, which comes from three flops and takes the start conditions and the issue out of that path. That change is placed in section 7. On seed 1 the limit is the far buffer push of the credit pipe into the count of its own FIFO (7.42 ns).
 
 The other schedule units (sram_ctrl, sched_config, sched_lane) were not placed again. The crossing delays between clocks remain unbounded in these runs, as in section 4.
+
+## 7. Prefetch wrap and the lane mark load
+
+Commit c24d652 takes the prefetch's wrap and index step from word & read_ready, which equals issue & word because a second word is always requested, so the outputs are the same in every cycle. The mark load of commit 4f2c094 (sched_marks, with two 208-bit registers and a request handshake) then joined sched_top, and the whole unit was placed again at commit 61b2865, which holds both. The clk_sram figures of sched_top are given in the following table (MHz).
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 6f594c0 | 134.7 | 140.4 | 125.0 | 131.3 |
+| c24d652 | 131.2 | 151.6 | 144.9 | 149.2 |
+| 61b2865 | 150.8 | 142.2 | 138.7 | 143.2 |
+
+At c24d652 seed 1 still missed by 1.8 MHz. At 61b2865 every seed meets 133 MHz. The lowest seed, 3, is limited by the prefetch's half register into the carry chain of the seek base (7.21 ns, 4.43 ns of it routing).
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_prefetch.half_TRELLIS_FF_Q.Q
+Info:      logic  0.40  4.69 Source u_prefetch.seek_done_..._CCU2C_S0$CCU2_COMB1.FCO
+Info:      setup  0.00  7.21 Source u_prefetch.seek_done_..._CCU2C_CIN_S0_TRELLIS_FF_Q.DI
+Info: 2.78 ns logic, 4.43 ns routing
+```
+
+The other clocks of sched_top at 61b2865 are given in the following table (MHz). Both keep more than a third of margin.
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_core | 114.6 | 122.7 | 115.5 | 113.9 |
+| clk_ctrl | 150.2 | 159.1 | 153.2 | 155.9 |
+
+The units placed alone in section 6 were not placed again for c24d652. The crossing delays between clocks, the new mark load handshake among them, are not bounded in these runs and are checked only in the full-size runs.
