@@ -81,7 +81,9 @@ unit (`runs/ooc-*.md`).
 | No hold violation on any seed | nextpnr's hold analysis after routing, counted by `tools/pnr_summary.py`; `make hold-check-test` shows the analysis fires |
 | Routed clock crossings bounded, and no asynchronous clear sampled from another clock | every endpoint of every clock pair bounded from the detailed timing report, exempt only behind gearing_hold, behind the restart key (asserted in every top-level case) and at the asynchronous reset of a synchronizer chain; the clear rule follows every asynchronous reset through the flops it clears and finds nothing on any seed of run 16; `make pnr-crossing-test` shows a real path behind an exempt one failing, and a unit reset asserted from another clock failing the clear rule |
 | Two-clock unit resets | each side of the schedule path, FIFO, pulse, handshake and host register units enters reset on its own clock or with its own domain reset (joint_reset); the schedule path is asserted in every top-level case (`path_reset_upload`) |
-| Defects at the pins mended, each with a case that failed before | TABLE_WRITE answers (`host_table_word`), log frame wait (`log_swap_wait`), card at another rate (`rate_after_start`), loss under a host-cleared AUTO (`auto_clear_loss`), skew fill (`skew_fill`), swap made during a stop (`swap_stop_mid_frame`), pause of a running stream (`plug_auto_pause`, in `make tb-sink-long`), RESUME on an empty half (`resume_empty_half`), list run again after a RUN clear (`rerun_new_list`), counters at a stop (`stop_confirm_counts`), schedule path reset (`path_reset_upload`), LOCK dip (`lock_dip`) |
+| Lane marks crossed by handshake | each lane compares with its own mark copy in clk_core, loaded while the schedule path is held in reset and only after every entry issued before that reset is logged; the testbench asserts both in every case, and `make tb-ring-broken` shows each assertion failing on a broken copy |
+| Schedule path out of context | sched_top alone meets clk_sram 133 MHz on seeds 1 to 4 (138.7 to 150.8), clk_core 113.9 to 122.7 (90) and clk_ctrl 150.2 to 159.1 (67) (`runs/ooc-sched.md`) |
+| Defects at the pins mended, each with a case that failed before | TABLE_WRITE answers (`host_table_word`), log frame wait (`log_swap_wait`), card at another rate (`rate_after_start`), loss under a host-cleared AUTO (`auto_clear_loss`), skew fill (`skew_fill`), swap made during a stop (`swap_stop_mid_frame`), pause of a running stream (`plug_auto_pause`, in `make tb-sink-long`), RESUME on an empty half (`resume_empty_half`), list run again after a RUN clear (`rerun_new_list`), counters at a stop (`stop_confirm_counts`), schedule path reset (`path_reset_upload`), LOCK dip (`lock_dip`), RUN set again while the cleared list has events in flight (`rerun_lane_marks`) |
 | Every port with a pin and an I/O standard | 135 pins on 114 port bits, `tools/check_pack.py` after packing, `doc/pins.rst` |
 | Four-lane 8b/10b path at full width | lane engines, FEC, skew lines and gearbox match the model symbol for symbol in the top-level cases, at RBR and HBR |
 | One 128b/132b lane over the 20 pairs | builder with FEC and the 264-to-160 gearbox match the model word for word in the UHBR10 cases |
@@ -121,7 +123,7 @@ unit (`runs/ooc-*.md`).
 | Pixel formats not in the stream | the pattern unit is not connected to the sequencer, so the stream still carries 8-bit RGB from the palette; no top-level case or full-length case runs another format |
 | Pattern unit above its estimate | 16,287 LUT4 and 58 MULT18X18D against 5,000 LUTs and 12 multipliers (review row P1) |
 | Pixel packing details assumed | YCbCr 4:4:4 and 4:2:2 component order and steering, zero fill at the line end, MSA bytes 33 and 34, the compliance pattern layouts |
-| Host port short of the out-of-context margin | clk_eth_tx 133.7 to 148.6 MHz alone against 166, mostly on the request pipeline, and clk_eth_rx 148.6 to 172.6 MHz, below 166 on 3 of 6 seeds in the receive pipeline (`runs/ooc-host.md`) |
+| Host port short of the out-of-context margin | clk_eth_tx 149.7 to 166.8 MHz alone on seeds 1 to 6 against 166, met on seeds 2 to 4 after three attempts; seeds 5 and 6 are limited by the execute decisions after the register acknowledgement, seed 1 by the schedule write FIFO's push placed beside its LUT RAM. clk_eth_rx meets 166 on every seed (168.0 to 186.5) (`runs/ooc-host.md`) |
 | Stream sequencer close to its out-of-context aim | 94.1 MHz on one seed against 90 (`runs/ooc-link.md`) |
 | Transfer-unit hand-off fault seen only by the sequencer test | top-level cases rarely leave 3 or more clocks between advances |
 | PHY register layout assumed | page select in register 22 and the RGMII delay bits in page 2 register 21, since the PHY part is not named |
@@ -131,7 +133,7 @@ unit (`runs/ooc-*.md`).
 | A record that arrives while a swap acknowledgement is sent waits a little over 100 us | the log timer starts when the record enters the frame buffer, after the acknowledgement frame; the testbench's frame-wait check allows 116.2 us and has no lower bound |
 | The testbench's resume model does not know that a checkpoint reaches the ring four clk_core cycles after its block start | `plug_auto_pause` runs its card at -70 ppm, because at +25 ppm the stop falls in that window and the design restarts one checkpoint earlier than the model |
 | Reset-crossing and RUN cases cover less than the rule | `path_reset_upload` clears RUN after an upload and stops the link during one, but never clears RUN mid-injection, so a torn injection is caught only by the path reset assertion; `rerun_new_list` judges list B by its log records and does not compare the stream with the model; `auto_clear_loss` cannot see CARD_CTRL.REALIGN, since the testbench has no card on SPI |
-| Marks after RUN is set again | a record of the cleared list that reaches clk_ctrl after RUN is set again, within the lane pipeline depth, can write an old key into a mark; the marks cross to clk_core as static values without synchronization |
+| The mark load's drain order rests on synchronizer depths | the load request is synchronized one stage deeper than the issue FIFOs' write pointers and clk_ctrl waits two more cycles, which the testbench asserts in every case, but simulation never resolves a stage late; a RUN clear shorter than about 7 clk_ctrl cycles would not reach the schedule path, which neither the host (one register a frame) nor the firmware can write |
 | A lost swap report is not read before the core reset | a resume then rebuilds the resumed frame from the old bank and takes the swap at the next frame start |
 | Loss flag corner cases | a reset of clk_sram alone clears a held loss flag (only the testbench can force it), and a loss within a few clk_sram cycles of a stop that link control commands can leave LOSS_SEEN clear while the link still stops |
 | Skew fill length fixed | the first eleven words after a release are written as fill to cover the lane pipeline; the unit test catches too few words, not too many |
