@@ -150,8 +150,20 @@ module gearbox #(
     end
   end
 
+  // The pair registers sit beside the output cells, far from the domain's
+  // reset synchronizer, so they take their reset from a flop of their own
+  // that the placer can put among them. Its release comes a clock later,
+  // when pop is still low from the reset and the registers would load zero
+  // anyway.
+  logic pair_rst_n;
+
   always_ff @(posedge clk_gear or negedge rst_gear_n) begin
-    if (!rst_gear_n) begin
+    if (!rst_gear_n) pair_rst_n <= 1'b0;
+    else             pair_rst_n <= 1'b1;
+  end
+
+  always_ff @(posedge clk_gear or negedge pair_rst_n) begin
+    if (!pair_rst_n) begin
       gear_data   <= '0;
       second_hold <= '0;
     end else if (!phase) begin
