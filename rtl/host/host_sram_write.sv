@@ -94,8 +94,9 @@ module host_sram_write (
   // ==========================================================================
   // Controller port
   // ==========================================================================
-  // The controller acknowledges in the cycle in which it issues the write,
-  // so the head is popped on that same edge.
+  // The controller acknowledges a write in the clock after it issues it,
+  // and issues none in that clock, so the head is popped before it could
+  // be written again.
   assign sram_write_req  = head_valid;
   assign sram_write_addr = fifo_head[55:36];
   assign sram_write_data = fifo_head[35:0];

@@ -57,23 +57,30 @@ module sram_ctrl (
   // cycles of a read and a write issued back to back would touch on DQ, and
   // the SRAM output turn-off and the FPGA output turn-on overlap at that
   // edge.
+  //
+  // The host write is acknowledged a clock after it is issued, so that the
+  // prefetch's request, which decides the write, does not run on into the
+  // host port's FIFO. The head is still offered in that clock, so a write
+  // is not issued right after another, which leaves one write every two
+  // clocks, well above the host port's word rate.
   logic last_read;
   logic last_write;
   logic issue_read;
   logic issue_write;
 
-  assign read_ready     = ~last_write;
-  assign issue_read     = read_req & read_ready;
-  assign issue_write    = host_write_req & ~read_req & ~last_read;
-  assign host_write_ack = issue_write;
+  assign read_ready  = ~last_write;
+  assign issue_read  = read_req & read_ready;
+  assign issue_write = host_write_req & ~read_req & ~last_read & ~last_write;
 
   always_ff @(posedge clk_sram or negedge rst_sram_n) begin
     if (!rst_sram_n) begin
-      last_read  <= 1'b0;
-      last_write <= 1'b0;
+      last_read      <= 1'b0;
+      last_write     <= 1'b0;
+      host_write_ack <= 1'b0;
     end else begin
-      last_read  <= issue_read;
-      last_write <= issue_write;
+      last_read      <= issue_read;
+      last_write     <= issue_write;
+      host_write_ack <= issue_write;
     end
   end
 
