@@ -242,9 +242,24 @@ module checkpoint_ring
   // run keeps the ring, and its first checkpoint is the one it restarted at.
   // The entries are in LUT RAM with an asynchronous read, and the valid
   // flags in flops.
+  //
+  // A checkpoint taken before RUN was cleared holds a position and a key
+  // of the cleared list, so the ring is emptied while RUN is clear and
+  // stays shut until the first mark load answered after the clear. A stop
+  // whose R lies before the clear therefore finds no checkpoint.
+  //
+  // Captures go on with a live key for a few cycles after the clear, until
+  // the path reset reaches the lanes and keys_live drops. The load is
+  // requested at least two clk_sram cycles and one clk_core cycle after
+  // that, because the clk_sram side must first drop its hold for the
+  // clear, and answered at least six clk_ctrl cycles after the request.
+  // The last capture with a live key reaches the ring within three clk_core
+  // and four clk_ctrl cycles of the path reset. It therefore finds the
+  // ring shut at any core clock above 34 MHz, which every link rate meets.
   (* ram_style = "distributed" *) checkpoint_t ring [RING];
   logic [RING-1:0]        ring_valid;
   logic [2:0]             ring_next;
+  logic                   ring_open;
   logic                   core_running;
   logic                   core_running_last;
   logic                   core_start;
@@ -258,10 +273,15 @@ module checkpoint_ring
     if (!rst_ctrl_n) begin
       ring_valid        <= '0;
       ring_next         <= '0;
+      ring_open         <= 1'b0;
       core_running_last <= 1'b0;
     end else begin
       core_running_last <= core_running;
-      if (core_start && !restart_resume) begin
+
+      if (!schedule_run)  ring_open <= 1'b0;
+      else if (mark_void) ring_open <= 1'b1;
+
+      if (!schedule_run || !ring_open || (core_start && !restart_resume)) begin
         ring_valid <= '0;
         ring_next  <= '0;
       end else if (crossed_valid) begin
@@ -377,11 +397,14 @@ module checkpoint_ring
       endcase
 
       // Key of a flushed schedule
-      // The list restarts at 0/0 after RUN has been cleared, so the key of
-      // the chosen checkpoint is void from then on. The prefetch and the
-      // lanes read the restart key only in the first cycles after the path
-      // reset, which RUN set again releases well after this change.
-      if (!schedule_run) chosen.key.valid <= 1'b0;
+      // The list restarts at 0/0 after RUN has been cleared. The prefetch
+      // and the lanes read the restart key without a synchronizer from the
+      // release of the path reset until the first read, so the key is
+      // voided only while both sides of the path are held in reset: with
+      // the core stopped and RUN clear, and with the first mark load
+      // answered after a clear, which the path waits for before it leaves
+      // reset. A clear while the core runs leaves the key alone until then.
+      if ((!core_running && !schedule_run) || mark_void) chosen.key.valid <= 1'b0;
     end
   end
 
