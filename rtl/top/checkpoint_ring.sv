@@ -51,7 +51,7 @@ module checkpoint_ring
   output logic                  resume_bank,
   output fetch_key_t            resume_key,
 
-  // Restart point for the next run, static while the core runs
+  // Restart point for the next run, static while the schedule path runs
   output logic                  restart_resume,
   output logic [47:0]           restart_position,
   output fetch_key_t            restart_key,
