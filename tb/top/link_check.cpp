@@ -846,6 +846,11 @@ std::array<uint64_t, 4> LinkCheck::confirmed_by(uint64_t word, bool applied_only
 
 bool LinkCheck::quiet_window(uint64_t word, uint64_t margin) const
 {
+    // A segment after the one in which the case left the model plays
+    // none of the model's faults
+    if (left_ && !following_ && segments_ > left_segment_)
+        return true;
+
     const dpm::LinkConfig &config = lengths_;
     uint64_t stream = 4ull * (config.align_len + config.tps1_len + config.tps2_len);
     uint64_t block0 = setup_.uhbr ? uhbr_stream_block(config, idle_cycles_) : 0;

@@ -76,6 +76,7 @@ public:
         if (!left_) {
             left_ = true;
             left_from_ = word;
+            left_segment_ = segments_;
         }
     }
     bool left() const { return left_; }
@@ -223,6 +224,7 @@ private:
     bool following_ = false;
     bool marks_unknown_ = false;
     uint64_t left_from_ = 0;
+    uint64_t left_segment_ = 0;
     uint64_t left_words_ = 0;
     After after_ = After::Fresh;
     uint64_t words_ = 0;

@@ -9,6 +9,7 @@
 #include <deque>
 #include <functional>
 #include <map>
+#include <set>
 #include <memory>
 #include <string>
 #include <vector>
@@ -290,6 +291,8 @@ struct Runner {
         unsigned gen = 0;
         bool has_point = false;                    // the resume model stopped with the design
         dpm::ResumePoint point;                    // its choice and the records the stop logged
+        bool fresh = false;                        // the case expects no resume after it
+        uint64_t log_stream = 0;                   // stream of the log that the run belongs to
     };
     std::vector<StopLog> stop_logs;
     unsigned rate_code = 1;
@@ -324,6 +327,23 @@ struct Runner {
     // the model's list and keys no longer describe the prefetch.
     bool run_cleared = false;
     unsigned run_half = 0;
+
+    // Ring entries ahead of these had entered before the last RUN clear was
+    // sent, or before its write was answered. The first are never used for
+    // a resume, and the others may be.
+    size_t stale_ring = 0;
+    size_t settled_ring = 0;
+    bool clear_pending = false;
+
+    // Fresh streams begun in the log, each after a GAP record that no
+    // RESUME record follows
+    uint64_t log_streams = 0;
+    size_t fresh_gaps = 0;
+    std::map<uint64_t, std::map<std::array<uint64_t, 3>, unsigned>> earlier_logged;
+
+    // Segment and lane position at which the case left the model
+    uint64_t leave_segment = 0;
+    uint64_t leave_position = 0;
     std::array<uint32_t, 2> half_count{};
     std::array<uint32_t, 2> half_gen{};
 
@@ -332,7 +352,11 @@ struct Runner {
     struct ListLoad {
         unsigned half = 0;
         int list = 0;
+        bool from_zero = false;                    // RUN set on the half after a clear
+        bool own = false;                          // the case's list, set running again
+        std::array<bool, 4> started{};             // own list: lane past the cleared run's plays
         std::array<std::vector<host::Record>, 4> records;
+        std::array<std::vector<uint64_t>, 4> streams;   // log stream of each record
     };
     std::vector<ListLoad> list_loads;
 
@@ -475,6 +499,8 @@ extern "C" int tb_card_quarter(double now, svBit *level, double *quarter, double
         stop.segment = r.check->segments();
         stop.old_rate = r.rate_code;
         stop.origin = r.check->origin();
+        stop.fresh = r.check->expected() != tb::After::Resume;
+        stop.log_stream = r.log_streams;
         r.stop_logs.push_back(stop);
         stop_training();
         r.card->clock_stopped();
@@ -782,11 +808,25 @@ host::Expect expect_status(uint8_t status, unsigned words = 0)
     return e;
 }
 
+// A checkpoint that enters the ring while a RUN clear is on its way may
+// have been taken before or after the clear
+std::function<void(const host::Response &)> run_clear_done(uint32_t addr, uint32_t value)
+{
+    if (addr != kRegSchedCtrl || (value & 1u))
+        return nullptr;
+    return [](const host::Response &) {
+        Runner &r = *runner;
+        r.clear_pending = false;
+        r.settled_ring = std::max(r.settled_ring, r.ring.size());
+    };
+}
+
 // Register accesses of the back door become REG_READ and REG_WRITE
 void start_register_op(const RegOp &op)
 {
     if (op.write) {
-        request_op(make_request(host::REG_WRITE, op.addr, {op.data}), expect_status(host::OK)).send();
+        request_op(make_request(host::REG_WRITE, op.addr, {op.data}), expect_status(host::OK),
+                   run_clear_done(op.addr, op.data)).send();
         return;
     }
     auto done = op.done;
@@ -1329,10 +1369,33 @@ void event_record(const host::Record &record, double received_us)
     unsigned lane = record.bits(121, 120);
     uint64_t index = record.bits(90, 72);
     uint64_t position = record.wide(62, 15);
+
+    // Fresh stream after a stop that the case expects no resume of
+    size_t gaps = r.gap_logs.size();
+    if (gaps > r.fresh_gaps && !r.gap_logs.back().resumed && gaps <= r.stop_logs.size() &&
+        r.stop_logs[gaps - 1].fresh) {
+        r.fresh_gaps = gaps;
+        r.earlier_logged[r.log_streams].swap(r.logged);
+        ++r.log_streams;
+        r.logged.clear();
+        r.has_last_key = {};
+    }
+
     for (Runner::ListLoad &load : r.list_loads)
         if (record.bits(71, 71) == load.half && record.bits(70, 63) == r.c.lists[load.list].gen) {
+            // Plays of the cleared run come first on each lane
+            if (load.own && !load.started[lane]) {
+                const dpm::Schedule &list = r.c.lists[load.list];
+                auto first = std::find_if(list.events.begin(), list.events.end(),
+                                          [lane](const dpm::Event &event) { return event.lane == lane; });
+                if (first == list.events.end() || index != static_cast<uint64_t>(first - list.events.begin()) ||
+                    position != first->pos)
+                    continue;
+                load.started[lane] = true;
+            }
             check_record_time(record, received_us);
             load.records[lane].push_back(record);
+            load.streams[lane].push_back(r.log_streams);
             if (r.verbose)
                 std::printf("list record lane %u index %llu position %llu status %u at %.1f us\n", lane,
                             static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
@@ -1665,8 +1728,15 @@ std::vector<std::string> missing_records(uint64_t word)
     const std::vector<dpm::EventRecord> *records = r.check->records();
     if (!records)
         return {"no model records in this coding"};
+    // Once the case has left the model, only the plays that the stream had
+    // passed before it are due, and a later run has none
+    auto after_leave = [&r](uint64_t segment, const dpm::EventRecord &record) {
+        return r.check->left() && (segment > r.leave_segment ||
+                                   (segment == r.leave_segment && record.abs_pos >= r.leave_position));
+    };
     for (const dpm::EventRecord &record : *records)
         if (record.point != dpm::TRAINING && due_word(record) < word &&
+            !after_leave(r.check->segments(), record) &&
             !r.logged.count({record.lane, record.index, record.abs_pos}))
             missing.push_back(record_text(record));
 
@@ -1679,10 +1749,12 @@ std::vector<std::string> missing_records(uint64_t word)
                 if (record.point != dpm::TRAINING)
                     due[{record.lane, record.index, record.abs_pos}] = &record;
         for (const dpm::EventRecord &record : stop.records)
-            if (record.point != dpm::TRAINING && stop_record_word(stop, record) < stop.received)
+            if (record.point != dpm::TRAINING && stop_record_word(stop, record) < stop.received &&
+                !after_leave(stop.segment, record))
                 due[{record.lane, record.index, record.abs_pos}] = &record;
+        const auto &logged = stop.log_stream == r.log_streams ? r.logged : r.earlier_logged[stop.log_stream];
         for (const auto &entry : due)
-            if (!r.logged.count(entry.first))
+            if (!logged.count(entry.first))
                 missing.push_back(record_text(*entry.second) + " before the stop");
     }
     return missing;
@@ -1833,16 +1905,39 @@ void host_pump(double now, bool rx_released, bool tx_released)
 }
 
 // SCHED_CTRL, SCHED_COUNTn and SCHED_GENn as written by the runner or the case
+void leave_for_list();
+
 void note_schedule_write(uint32_t addr, uint32_t value)
 {
     Runner &r = *runner;
     if (addr == kRegSchedCtrl) {
         if (!(value & 1u)) {
             r.run_cleared = true;
+            r.clear_pending = true;
+            r.stale_ring = r.settled_ring = r.ring.size();
             if (r.check)
                 r.check->marks_unknown();
         } else if (r.run_cleared) {
             r.run_half = value >> 2 & 1u;
+            bool loaded = false;
+            for (Runner::ListLoad &load : r.list_loads)
+                if (load.half == r.run_half) {
+                    load.from_zero = true;
+                    loaded = true;
+                }
+
+            // The case's own list set running again starts over at 0/0,
+            // which the model does not play, so it is judged as a loaded list
+            if (!loaded && r.run_half == r.c.first_half && !r.c.schedule.events.empty()) {
+                Runner::ListLoad load;
+                load.half = r.run_half;
+                load.list = static_cast<int>(r.c.lists.size());
+                load.from_zero = true;
+                load.own = true;
+                r.c.lists.push_back(r.c.schedule);
+                r.list_loads.push_back(load);
+                leave_for_list();
+            }
         }
     } else if (addr == kRegSchedCount0 || addr == kRegSchedGen0 + 1) {
         r.half_count[addr == kRegSchedGen0 + 1] = value & 0xFFFFF;
@@ -2059,6 +2154,10 @@ void check_stop_counts()
 void leave_for_list()
 {
     Runner &r = *runner;
+    if (!r.check->left()) {
+        r.leave_segment = r.check->segments();
+        r.leave_position = r.check->word_position(r.check->words());
+    }
     r.check->leave_model(r.check->words());
     if (r.c.list_applied && !r.list_loads.empty())
         r.check->follow_list(r.c.lists[r.list_loads.front().list], r.c.list_applied);
@@ -2121,8 +2220,11 @@ bool list_tail_record(const host::Record &record, double received_us)
 // Every play of such a list, from the first event of its first iteration,
 // must be logged once, APPLIED, NO_SYMBOL or LATE, at position
 // B + k PERIOD + POS with one activation position B for every lane, and
-// the records of a lane must follow its plays without a gap. Every play up
-// to the last word compared before the counter reads must be logged.
+// the records of a lane must follow its plays without a gap. Each fresh
+// stream activates the list again. B is 0 in a fresh stream and for a list
+// that RUN set running after a clear, and otherwise the start of the
+// iteration of the earliest record. Every play of the last stream up to the
+// last word compared before the counter reads must be logged.
 size_t judge_lists(uint64_t last_word, bool report)
 {
     Runner &r = *runner;
@@ -2134,87 +2236,117 @@ size_t judge_lists(uint64_t last_word, bool report)
         const dpm::Schedule &list = r.c.lists[load.list];
         std::string name = "list of generation " + std::to_string(list.gen) + " in half " + std::to_string(load.half);
 
-        // Activation position from the earliest record of any lane
-        bool any = false;
-        uint64_t base = 0;
+        // Streams with records, and the last one if its activation is known
+        std::set<uint64_t> streams;
         for (unsigned lane = 0; lane < 4; ++lane)
-            for (const host::Record &record : load.records[lane]) {
-                uint64_t index = record.bits(90, 72);
-                uint64_t position = record.wide(62, 15);
-                if (index >= list.events.size() || position < list.events[index].pos)
-                    continue;
-                uint64_t start = position - list.events[index].pos;
-                start -= start % list.period;
-                if (!any || start < base)
-                    base = start;
-                any = true;
-            }
-        if (!any) {
+            streams.insert(load.streams[lane].begin(), load.streams[lane].end());
+        if (streams.empty() && !load.from_zero) {
             ++missing;
             if (report)
                 r.fail("log: no EVENT record of the " + name);
             continue;
         }
+        if (load.from_zero || r.log_streams > 0)
+            streams.insert(r.log_streams);
 
-        uint64_t logged = 0;
-        for (unsigned lane = 0; lane < 4; ++lane) {
-            std::vector<size_t> indices;
-            for (size_t i = 0; i < list.events.size(); ++i)
-                if (list.events[i].lane == lane)
-                    indices.push_back(i);
-            const std::vector<host::Record> &records = load.records[lane];
-            size_t next = 0;
-            for (uint64_t play = 0; !indices.empty(); ++play) {
-                const dpm::Event &event = list.events[indices[play % indices.size()]];
-                uint64_t index = indices[play % indices.size()];
-                uint64_t position = base + play / indices.size() * list.period + event.pos;
-                if (next >= records.size()) {
-                    if (position + config.skew[lane] + 64 < reached && !report)
-                        ++missing;
-                    if (position + config.skew[lane] + 64 < reached && report) {
-                        char text[200];
-                        std::snprintf(text, sizeof text, "log: %s: no record of lane %u index %llu at position %llu "
-                                      "(iteration %llu from %llu), which the stream has passed", name.c_str(), lane,
+        for (uint64_t current : streams) {
+            bool last = current == r.log_streams;
+            std::string label = name + (r.log_streams ? " in log stream " + std::to_string(current) : "");
+
+            // Activation position from the earliest record of any lane
+            bool any = false;
+            uint64_t base = 0;
+            for (unsigned lane = 0; lane < 4; ++lane)
+                for (size_t i = 0; i < load.records[lane].size(); ++i) {
+                    const host::Record &record = load.records[lane][i];
+                    uint64_t index = record.bits(90, 72);
+                    uint64_t position = record.wide(62, 15);
+                    if (load.streams[lane][i] != current || index >= list.events.size() ||
+                        position < list.events[index].pos)
+                        continue;
+                    uint64_t start = position - list.events[index].pos;
+                    start -= start % list.period;
+                    if (!any || start < base)
+                        base = start;
+                    any = true;
+                }
+            uint64_t found = base;
+            if ((load.from_zero || current > 0) && base != 0) {
+                if (report)
+                    r.fail("log: " + label + " activated at position " + std::to_string(base) +
+                           ", and a list that RUN set running after a clear, or that a fresh stream starts, "
+                           "activates at position 0");
+                base = 0;
+            }
+
+            uint64_t logged = 0;
+            for (unsigned lane = 0; lane < 4; ++lane) {
+                std::vector<size_t> indices;
+                for (size_t i = 0; i < list.events.size(); ++i)
+                    if (list.events[i].lane == lane)
+                        indices.push_back(i);
+                std::vector<const host::Record *> records;
+                for (size_t i = 0; i < load.records[lane].size(); ++i)
+                    if (load.streams[lane][i] == current)
+                        records.push_back(&load.records[lane][i]);
+                size_t next = 0;
+                for (uint64_t play = 0; !indices.empty(); ++play) {
+                    const dpm::Event &event = list.events[indices[play % indices.size()]];
+                    uint64_t index = indices[play % indices.size()];
+                    uint64_t position = base + play / indices.size() * list.period + event.pos;
+                    if (next >= records.size()) {
+                        bool passed = last && position + config.skew[lane] + 64 < reached;
+                        if (passed && !report)
+                            ++missing;
+                        if (passed && report) {
+                            char text[240];
+                            std::snprintf(text, sizeof text, "log: %s: no record of lane %u index %llu at position "
+                                          "%llu (iteration %llu from %llu), which the stream has passed",
+                                          label.c_str(), lane, static_cast<unsigned long long>(index),
+                                          static_cast<unsigned long long>(position),
+                                          static_cast<unsigned long long>(play / indices.size()),
+                                          static_cast<unsigned long long>(base));
+                            r.fail(text);
+                        }
+                        break;
+                    }
+                    const host::Record &record = *records[next++];
+                    unsigned status = record.bits(124, 122);
+                    bool fields = record.bits(119, 117) == event.point && record.bits(116, 107) == event.mask &&
+                                  record.bits(106, 91) == event.tag;
+                    if (record.bits(90, 72) != index || record.wide(62, 15) != position || !fields ||
+                        (status != dpm::APPLIED && status != dpm::NO_SYMBOL && status != dpm::LATE)) {
+                        if (!report)
+                            break;
+                        char text[280];
+                        std::snprintf(text, sizeof text, "log: %s: lane %u record %s (index %u, position %llu, "
+                                      "status %u), expected the play of index %llu at position %llu (iteration "
+                                      "%llu from %llu)",
+                                      label.c_str(), lane, record.hex().c_str(), record.bits(90, 72),
+                                      static_cast<unsigned long long>(record.wide(62, 15)), status,
                                       static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
                                       static_cast<unsigned long long>(play / indices.size()),
                                       static_cast<unsigned long long>(base));
                         r.fail(text);
-                    }
-                    break;
-                }
-                const host::Record &record = records[next++];
-                unsigned status = record.bits(124, 122);
-                bool fields = record.bits(119, 117) == event.point && record.bits(116, 107) == event.mask &&
-                              record.bits(106, 91) == event.tag;
-                if (record.bits(90, 72) != index || record.wide(62, 15) != position || !fields ||
-                    (status != dpm::APPLIED && status != dpm::NO_SYMBOL && status != dpm::LATE)) {
-                    if (!report)
                         break;
-                    char text[240];
-                    std::snprintf(text, sizeof text, "log: %s: lane %u record %s (index %u, position %llu, status %u), "
-                                  "expected the play of index %llu at position %llu (iteration %llu from %llu)",
-                                  name.c_str(), lane, record.hex().c_str(), record.bits(90, 72),
-                                  static_cast<unsigned long long>(record.wide(62, 15)), status,
-                                  static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
-                                  static_cast<unsigned long long>(play / indices.size()),
-                                  static_cast<unsigned long long>(base));
-                    r.fail(text);
-                    break;
+                    }
+                    if (report && r.c.list_applied && position >= r.c.list_applied && status != dpm::APPLIED) {
+                        char text[240];
+                        std::snprintf(text, sizeof text, "log: %s: lane %u play of index %llu at position %llu has "
+                                      "status %u, and every play from position %llu must be APPLIED", label.c_str(),
+                                      lane, static_cast<unsigned long long>(index),
+                                      static_cast<unsigned long long>(position), status,
+                                      static_cast<unsigned long long>(r.c.list_applied));
+                        r.fail(text);
+                    }
+                    ++logged;
                 }
-                if (report && r.c.list_applied && position >= r.c.list_applied && status != dpm::APPLIED) {
-                    char text[200];
-                    std::snprintf(text, sizeof text, "log: %s: lane %u play of index %llu at position %llu has status "
-                                  "%u, and every play from position %llu must be APPLIED", name.c_str(), lane,
-                                  static_cast<unsigned long long>(index), static_cast<unsigned long long>(position),
-                                  status, static_cast<unsigned long long>(r.c.list_applied));
-                    r.fail(text);
-                }
-                ++logged;
             }
+            if (report)
+                r.notes.push_back("log: " + label + (any ? " activated at position " + std::to_string(found)
+                                                         : std::string(" not logged")) +
+                                  ", " + std::to_string(logged) + " plays logged in order");
         }
-        if (report)
-            r.notes.push_back("log: " + name + " activated at position " + std::to_string(base) + ", " +
-                              std::to_string(logged) + " plays logged in order");
     }
     return missing;
 }
@@ -2416,7 +2548,8 @@ void start_case_event(const tb::CaseEvent &event)
         if (event.addr == kRegSchedCtrl && r.c.half1_list >= 0)
             leave_for_list();
         note_schedule_write(event.addr, event.value);
-        queue_op(request_op(make_request(host::REG_WRITE, event.addr, {event.value}), expect_status(event.status)));
+        queue_op(request_op(make_request(host::REG_WRITE, event.addr, {event.value}), expect_status(event.status),
+                            run_clear_done(event.addr, event.value)));
         return;
     case tb::Action::HostRead: {
         uint32_t addr = event.addr, value = event.value, mask = event.mask;
@@ -2540,8 +2673,10 @@ static void fresh_checkpoints()
 {
     Runner &r = *runner;
     r.fresh_first = !r.resume_found && !r.c.uhbr;
-    if (!r.resume_found)
+    if (!r.resume_found) {
         r.ring.clear();
+        r.stale_ring = r.settled_ring = 0;
+    }
     r.run_start = true;
     r.model_checkpoints.clear();
     r.checkpoint_model.reset();
@@ -2662,6 +2797,8 @@ extern "C" void tb_checkpoint(long long position, unsigned int frame, unsigned i
         r.fail(text);
     }
     r.ring.push_back(entry);
+    if (r.clear_pending)
+        r.settled_ring = r.ring.size();
 
     // A fresh stream starts at lane position 0
     if (r.fresh_first && entry.position != 0) {
@@ -2777,18 +2914,36 @@ extern "C" void tb_resume_point(svBit found, svBit from_event, long long positio
         }
     }
 
+    // A checkpoint taken before a RUN clear is never used. One that entered
+    // the ring while the clear was on its way may be used or not.
     const Runner::RingEntry *latest = nullptr;
+    const Runner::RingEntry *settled = nullptr;
+    const Runner::RingEntry *stale = nullptr;
     size_t first = r.ring.size() > dpm::CHECKPOINT_RING ? r.ring.size() - dpm::CHECKPOINT_RING : 0;
-    for (size_t i = first; i < r.ring.size(); ++i)
-        if (r.ring[i].position <= resume)
+    for (size_t i = first; i < r.ring.size(); ++i) {
+        if (r.ring[i].position > resume)
+            continue;
+        if (i >= r.stale_ring)
             latest = &r.ring[i];
-    if (static_cast<bool>(found) != (latest != nullptr) ||
-        (latest && latest->position != static_cast<uint64_t>(checkpoint))) {
+        if (i >= r.settled_ring)
+            settled = &r.ring[i];
+        if (i < r.stale_ring)
+            stale = &r.ring[i];
+    }
+    auto chosen = [&](const Runner::RingEntry *entry) {
+        return static_cast<bool>(found) == (entry != nullptr) &&
+               (!entry || entry->position == static_cast<uint64_t>(checkpoint));
+    };
+    if (!chosen(latest) && !chosen(settled)) {
         std::snprintf(text, sizeof text, "resume point R %llu: checkpoint %s %llu, the ring's latest at or before R is %s %llu",
                       static_cast<unsigned long long>(resume), found ? "at" : "none,",
                       static_cast<unsigned long long>(checkpoint), latest ? "at" : "none,",
                       static_cast<unsigned long long>(latest ? latest->position : 0));
-        r.fail(text);
+        std::string why = text;
+        if (found && stale && stale->position == static_cast<uint64_t>(checkpoint))
+            why += ", and the checkpoint at " + std::to_string(stale->position) +
+                   " entered the ring before RUN was cleared";
+        r.fail(why);
     }
     if (!from_event && resume != stop)
         r.fail("resume point R " + std::to_string(resume) + " without an unconfirmed event, stop position " +
