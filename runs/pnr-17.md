@@ -27,8 +27,8 @@ No seed had a hold violation. The design packed into 47,040 TRELLIS_COMB,
 
 clk_gear was limited on every seed by the release of the gear domain reset
 into the pair registers beside the output cells. The reset synchronizer's
-last flop was placed near column 60, among its other loads, and the
-inverter that drives the LSR of the 160 pair flops sat beside it, so the
+last flop was placed near column 60, among its other loads, and the LUT
+that drives the LSR of the 160 pair flops from it sat beside it, so the
 net crossed to column 120.
 
 ```
