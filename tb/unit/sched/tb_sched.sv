@@ -419,13 +419,17 @@ module tb_sched;
   bit          host_enable = 1'b0;
   int          host_writes = 0;
 
+  // A write is taken at the edge that ends its acknowledge clock, and the
+  // request holds until then.
   always @(posedge clk_sram) begin
-    if (host_write_req && host_write_ack) begin
+    bit taken;
+    taken = host_write_req && host_write_ack;
+    if (taken) begin
       host_expected[host_write_addr] = host_write_data;
       host_writes++;
     end
     #0.1;
-    if (!host_write_req || host_write_ack) begin
+    if (!host_write_req || taken) begin
       host_write_req  = host_enable && rst_sram_n && $urandom_range(99) < 20;
       host_write_addr = 20'h7F000 + 20'($urandom_range(255));
       host_write_data = {4'($urandom), 32'($urandom)};
