@@ -181,6 +181,17 @@ restarts is pushed again when that stream starts. A checkpoint reaches the
 ring only once clk_core has run four cycles past its block start, so a stop
 within those cycles restarts at the checkpoint before it.
 
+A checkpoint taken before RUN was cleared holds a key of the cleared list,
+so the ring is emptied while RUN is clear and stays shut until the first
+mark load answered after the clear. The last checkpoint with a live key of
+the cleared list reaches clk_ctrl before that answer at any core clock
+above 34 MHz. A stop whose R lies before the clear therefore finds no
+checkpoint, and so does a stop while RUN is clear. A stop that finds no
+checkpoint at or before R ends the stream: the GAP and UNCERTAIN records
+are written as for any stop, no RESUME record follows, and the next
+stream starts afresh at position 0, where the list that SCHED_CTRL names
+plays from key 0/0.
+
 Events are identified in fetch order by a fetch key, which is the loop
 iteration and the index. The iteration counts the loop ends since the
 stream start, or since RUN was last set after a clear, over every
@@ -204,8 +215,10 @@ The marks are void while RUN is clear. The first load answered after RUN
 was cleared gives void copies and voids the marks in clk_ctrl, so a record
 of the cleared list never reaches a mark that the new list is compared
 with, and no event of a list that RUN starts again is dropped. The key of
-the restart checkpoint is void from the clear until the next stop, so the
-prefetch of such a list starts at 0/0 even in a resumed run.
+the restart checkpoint is voided while the core is stopped with RUN clear,
+and with the first load answered after a clear, when both sides of the
+schedule path are held in reset, so the prefetch of a list started again
+begins at 0/0 even in a resumed run.
 
 A scheduler recovers the iteration of its head from the index, since an
 index not above that of the event before it starts the next iteration. At a

@@ -224,9 +224,10 @@ while rst_core_n is released and LINK_STATE is not IDLE. A test that wants
 such a write must expect the assertion. The fields of an armed training
 entry cannot change, because the register file ignores writes to them, and
 the testbench asserts that as well. The restart state that link control
-hands to the core (section *Card Clock Loss*) changes only when a stop has
-been drained, while clk_core is stopped, except that RUN cleared voids the
-restart key while the schedule path is in reset. The prefetch takes the
+hands to the core (section *Card Clock Loss*) changes only while clk_core
+is stopped, except that the first mark load after a RUN clear voids the
+restart key while both sides of the schedule path are held in reset. The
+prefetch takes the
 restart key in the first cycles after the schedule path leaves reset, which
 follows a drained stop by at least the relock. The testbench asserts in
 every top-level case that the restart key at the prefetch does not change

@@ -49,8 +49,9 @@ A list that RUN activates while a stream runs, the first one or one started
 again after RUN was cleared, also has *B* = 0 and starts at iteration 0, so
 every play at a position that the stream has already passed is retired LATE.
 A list started again is fetched only once every event of the cleared list
-that had left its scheduler has been logged (section *Card Clock Loss*),
-which takes at most the longest lane skew and the lane pipeline.
+that had left its scheduler has been logged (section *Card Clock Loss*).
+With the longest skew and a schedule within the spacing below, the first
+read comes at most 14.2 us after RUN is set at RBR and 8.9 us at HBR.
 A switch to the other half takes effect at the end of an iteration, so the
 new schedule's *B* is the end of the last iteration of the old one.
 
