@@ -21,7 +21,8 @@ found while the clock, loss and log sections of the specification were
 written, and rows I1 to I4 were found while the reference model, the RTL and
 the testbench were written. Rows RING1 to RING5 come from the review of the
 plan that moved the checkpoint ring into LUT RAM, held the marks as fetch
-keys and moved the RESUME record to the gearbox read, rows TU1 to TU3 from
+keys and moved the RESUME record to the gearbox read, rows RING6 to
+RING10 from the review of the lane mark load, rows TU1 to TU3 from
 the review of the plan for the transfer-unit table, and rows P1 to P3 from
 the review of the plan for the pixel formats and the pattern unit. Each row gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. A test
@@ -361,6 +362,58 @@ The findings are listed in the following table.
      - Testbench assertion in every top-level case that no checkpoint is
        written into the ring during the scan. No case places the stop 1 to
        4 core cycles after a checkpoint.
+   * - RING6
+     - HBR, FEC on, skews 856, 47, 8 and 62. RUN is cleared and set again on
+       the other half 0.7 us apart while lane 0 still carries a play of the
+       cleared list at 78,428. Its record arrives after RUN is set and writes
+       key 9/16 into lane 0's mark, so the new list's plays on lane 0, keys
+       from 0/0, are dropped without a record. The lanes also read the marks
+       from clk_ctrl while they change.
+     - high
+     - Each lane compares with its own mark copy in clk_core, loaded by a
+       handshake while the schedule path is held in reset, once every entry
+       issued before the reset is logged. The first load after a clear is
+       void and voids the marks.
+     - tests/cases/top/rerun_lane_marks.case (exists). Testbench assertions
+       in every case that the copies change only in the path reset and that
+       a load waits for the drain, broken copies mark_live and mark_early of
+       make tb-ring-broken.
+   * - RING7
+     - As RING6 with lane 3 at a skew of 2,047 and a card clock stop 441
+       words after the writes. R lies before the clear, the resume takes a
+       checkpoint of the cleared list with a valid key, and the new list is
+       sought at that key, so its first iterations are skipped without a
+       record.
+     - medium
+     - The ring is emptied while RUN is clear and stays shut until the first
+       mark load after the clear. The stop finds no checkpoint and the next
+       stream starts afresh.
+     - tests/cases/top/rerun_stop_other_half.case (exists).
+   * - RING8
+     - As RING7 with RUN set again on the same half. The resume restarts at
+       the checkpoint before the clear with void marks and applies plays a
+       second time.
+     - medium
+     - As RING7.
+     - tests/cases/top/rerun_stop_same_half.case (exists).
+   * - RING9
+     - RUN cleared within the 34-cycle seek of a resumed run. The restart key
+       was voided a clk_ctrl cycle after the write, while the prefetch read it
+       without a synchronizer.
+     - low
+     - The key is voided only while the core is stopped with RUN clear, and
+       with the first mark load after a clear, when both sides of the path
+       are held in reset.
+     - Testbench assertion in every case that the key holds during the seek.
+       No case places a clear in the seek.
+   * - RING10
+     - RUN cleared during a stop after the scan has found a checkpoint. The
+       resume restarts before the clear with a void key and void marks, so a
+       play after that checkpoint that was applied before the stop can be
+       applied again.
+     - low
+     - None. The README lists it.
+     - No case.
    * - TU1
      - A fresh stream at the register defaults (ALIGN_LEN 1,024, TPS1_LEN
        and TPS2_LEN 256) with H_ACTIVE 4,096, TU_SIZE 32, LINE_SYMS 65,528
