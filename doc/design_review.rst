@@ -411,7 +411,7 @@ The findings are listed in the following table.
        resume restarts before the clear with a void key and void marks, so a
        play after that checkpoint that was applied before the stop can be
        applied again.
-     - low
+     - medium
      - None. The README lists it.
      - No case.
    * - TU1
