@@ -210,8 +210,9 @@ Commit c24d652 takes the prefetch's wrap and index step from word & read_ready, 
 | 6f594c0 | 134.7 | 140.4 | 125.0 | 131.3 |
 | c24d652 | 131.2 | 151.6 | 144.9 | 149.2 |
 | 61b2865 | 150.8 | 142.2 | 138.7 | 143.2 |
+| e900db6 | 140.3 | 142.8 | 141.3 | 150.1 |
 
-At c24d652 seed 1 still missed by 1.8 MHz. At 61b2865 every seed meets 133 MHz. The lowest seed, 3, is limited by the prefetch's half register into the carry chain of the seek base (7.21 ns, 4.43 ns of it routing).
+At c24d652 seed 1 still missed by 1.8 MHz. At 61b2865 every seed meets 133 MHz, and so it does at e900db6, whose SRAM controller acknowledges a host write a clock after the issue (run 17, `runs/pnr-17.md`). The lowest seed, 3, is limited by the prefetch's half register into the carry chain of the seek base (7.21 ns, 4.43 ns of it routing).
 
 ```
 Info:   clk-to-q  0.46  0.46 Source u_prefetch.half_TRELLIS_FF_Q.Q
@@ -226,5 +227,7 @@ The other clocks of sched_top at 61b2865 are given in the following table (MHz).
 |---|---|---|---|---|
 | clk_core | 114.6 | 122.7 | 115.5 | 113.9 |
 | clk_ctrl | 150.2 | 159.1 | 153.2 | 155.9 |
+
+At e900db6 clk_core reached 118.2, 124.6, 117.7 and 120.9 MHz and clk_ctrl 152.5, 160.8, 150.1 and 152.5 MHz on seeds 1 to 4.
 
 The units placed alone in section 6 were not placed again for c24d652. The crossing delays between clocks, the new mark load handshake among them, are not bounded in these runs and are checked only in the full-size runs.
