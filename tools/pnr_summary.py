@@ -32,8 +32,8 @@ TARGETS = {          # MHz, by a substring of the clock net name
 # bounded.
 QUASI_STATIC = {
     "gearing_hold": "ODDRX2F reset, changed only while ECLKSYNCB is stopped",
-    "restart_key": "restart key, changed only after a drained stop, held while the prefetch "
-                   "seeks as the top-level testbench asserts",
+    "restart_key": "restart key, changed only while the schedule path is held in reset, held "
+                   "while the prefetch seeks as the top-level testbench asserts",
 }
 
 

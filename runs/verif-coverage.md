@@ -15,6 +15,7 @@ The runs are given in the following table.
 | 1c77600 | 72, with the review, resume, transfer-unit, PHY and sink cases; swap_then_reseat and uhbr_clock_resume left out because they fail | 4,625 of 4,795 (96.5%) | passes |
 | 0682346 | 84, with the cases of the top-level defect mends; swap_then_reseat and uhbr_clock_resume left out because they fail | 4,697 of 4,863 (96.6%) | passes |
 | 7940127 | the same 84 | 4,701 of 4,867 (96.6%) | passes |
+| 2aa0bf8 | 88, with the RUN-again, stop and clk_sram reset cases of the lane mark load | 4,778 of 4,943 (96.7%) | passes |
 
 The run at commit c40b6a0 took 138 s of wall time with eight jobs beside a CI run. checkpoint_ring.sv, which came with the resume, is at 97.9%.
 
@@ -99,3 +100,8 @@ The first version of the table counted lines as lcov does and reported 91.9% (2,
 ## Not checked
 
 Toggle, expression and FSM coverage were not measured.
+
+The run at commit 2aa0bf8, whose RTL and firmware are those of commit
+e900db6 placed by run 18, used `COV_CASES` without the same two failing
+cases. The new unit sched_marks.sv is at 90.3% (28 of 31 lines), and
+checkpoint_ring.sv at 98.0%.

@@ -14,7 +14,8 @@ The second line is the run of commit 1c77600. The third is the run of
 commit 0682346, with the two-clock unit resets, the held loss flag, the
 pause stop and the skew fill in; its RTL and firmware are those of commit
 8d17253, which run 15 placed. The target took 6 min 15 s. At commit
-7940127, placed by run 16, it passes with the same 34,036 checks.
+7940127, placed by run 16, it passes with the same 34,036 checks, and so
+it does at commit 2aa0bf8, whose RTL and firmware run 18 placed (e900db6).
 
 The run of commit d87c17d:
 

@@ -25,7 +25,8 @@ place-and-route run.
 gate PASS  top fec_on                   6040 words, 93734 codes, 11 faults seen, 24.3 s
 ```
 
-At commit 7940127, placed by run 16, it passes again.
+At commit 7940127, placed by run 16, it passes again, and so it does at commit
+2aa0bf8, whose RTL and firmware are those of e900db6, placed by run 18.
 
 ```
 gate PASS  top fec_on                   6040 words, 93734 codes, 11 faults seen, 21.2 s
