@@ -12,7 +12,9 @@ served from snapshots in clk_ctrl. The link stops with the bus idle, every
 event is accounted for, and when the clock returns the link relocks,
 realigns, retrains and resumes the schedule so that every later event lands
 on the symbol it would have had without the stop. The stop is logged as a
-GAP record and the restart as a RESUME record.
+GAP record. The stream resumes from a checkpoint when the stop finds one,
+and the restart is then logged as a RESUME record; otherwise the next
+stream starts afresh (section *Resume*).
 
 Detection
 ---------

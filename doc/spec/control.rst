@@ -298,8 +298,8 @@ Step Action
 0    When STATUS.LINK_UP and STATUS.STREAM are set, LINK_CMD is set to HOLD (7),
      LINK_CFG is written with AUTO clear and RATE and FEC unchanged when AUTO is
      set, and the firmware waits up to 1 ms for LINK_UP to fall. The link then
-     stops as after a loss, and the stream after the training resumes from a
-     checkpoint.
+     stops as after a loss, and the stream after the training resumes or
+     starts afresh as after any stop (section *Card Clock Loss*, *Resume*).
 1    LINK_CMD is set to ALIGN. When AUTO is set, LINK_CFG is then written with AUTO
      clear and RATE and FEC unchanged, so the sequencer goes straight to ALIGN.
 2    The firmware waits up to 100 ms for STATUS.LINK_UP, writes CARD_CTRL.REALIGN
@@ -415,7 +415,7 @@ the firmware has taken control. The link stops as after a loss (section
 *Card Clock Loss*), so the bus goes idle, the schedule keeps its place and
 the stop is logged with a GAP record. No further training starts until the
 next PLUG, whose training releases the hold, and the stream then resumes
-from a checkpoint.
+or starts afresh as after any stop (section *Card Clock Loss*, *Resume*).
 
 Once the firmware has cleared AUTO it keeps it clear until rst_ctrl_n.
 After a card clock loss with AUTO clear and no sink present, AUTO cleared

@@ -218,8 +218,9 @@ lies in that line, and it is acknowledged with the frame start that
 follows.
 
 Table writes go on during a card clock stop, because the write ports sit in
-clk_eth_tx. The host can load the other bank while the card is reseated, and
-the stream resumes on the bank that its checkpoint holds.
+clk_eth_tx. The host can load the other bank while the card is reseated. A
+stream that resumes from a checkpoint (section *Card Clock Loss*, *Resume*)
+runs on the bank that the checkpoint holds.
 
 A stop that link control commands ends the stream, and the next stream is
 fresh. Link control first takes every report left in the core crossing and

@@ -93,7 +93,7 @@ unit (`runs/ooc-*.md`).
 | 8b/10b resume from a checkpoint | checkpoint ring in LUT RAM, lane marks held as fetch keys, RESUME record at the gearbox read, restart key held during the seek (asserted), cases `clock_loss`, `reseat_*`, `resume_*`, `clock_stop_*` compared with `Link8b10bResume` |
 | Event log across card clock stops | GAP, UNCERTAIN, RESUME and replayed EVENT records checked bit for bit in every case with a stop |
 | Transfer-unit table | 2,048 valid counts a bank cycled from each line start; `tu_integer`, `tu_fraction`, `tu_stuffing`, `tu_swap`, `tu_uhbr_fraction` match the model |
-| Link training over AUX | DisplayPort sink model on the AUX and hot-plug pins; the firmware trains 8b/10b (TPS2, TPS3 or TPS4) and 128b/132b at UHBR10, holds the link on unplug and lost lane status and resumes from a checkpoint; 10 cases, 15 broken copies caught (`runs/verif-sink.md`) |
+| Link training over AUX | DisplayPort sink model on the AUX and hot-plug pins; the firmware trains 8b/10b (TPS2, TPS3 or TPS4) and 128b/132b at UHBR10, holds the link on unplug and lost lane status, after which the stream resumes from a checkpoint when the stop finds one and otherwise starts afresh (specification, Card Clock Loss, Resume); 10 cases, 15 broken copies caught (`runs/verif-sink.md`) |
 | PHY management | clause 22 MDIO master, RGMII delays set at boot, link poll in PHY_STATUS (`host_phy`, `phy_reset_ctrl`, `make tb-phy-broken`) |
 | Ethernet host port | registers, SCHED_WRITE into the SRAM, replay, stale sequence numbers and a request in the first cycle after each Ethernet reset, over the RGMII pins (`host_*` cases) |
 | Table banks | bank 1 written and swapped over Ethernet (`host_banks`, `tu_swap`), swaps at a frame start against the model with broken copies (`make bank-unit-test`) |
