@@ -220,7 +220,11 @@ with, and no event of a list that RUN starts again is dropped. The key of
 the restart checkpoint is voided while the core is stopped with RUN clear,
 and with the first load answered after a clear, when both sides of the
 schedule path are held in reset, so the prefetch of a list started again
-begins at 0/0 even in a resumed run.
+begins at 0/0 even in a resumed run. The RESUME record names that key only
+while RUN has stayed set since the scan that chose the checkpoint. A clear
+while a resumed run aligns and trains leaves the key to the prefetch but
+gives a record with ITERATION and INDEX zero (section *Event Log*,
+*Records*).
 
 A scheduler recovers the iteration of its head from the index, since an
 index not above that of the event before it starts the next iteration. At a

@@ -53,6 +53,8 @@ module log_ring (
   output logic                            restart_resume,
   output logic [47:0]                     restart_position,
   output sched_pkg::fetch_key_t           restart_key,
+  output logic [31:0]                     record_iteration,
+  output logic [18:0]                     record_index,
   output sched_pkg::fetch_key_t [3:0]     mark_key,
   output logic [31:0]                     resume_frame,
   output logic [11:0]                     resume_line,
@@ -91,8 +93,8 @@ module log_ring (
     .stop_position        (stop_position),
     .resume_run           (restart_resume),
     .resume_rate          (rate),
-    .resume_iteration     (restart_key.iteration),
-    .resume_index         (restart_key.index),
+    .resume_iteration     (record_iteration),
+    .resume_index         (record_index),
     .resume_half          (active_half),
     .resume_gen           (active_gen),
     .resume_position      (restart_position),
@@ -162,6 +164,8 @@ module log_ring (
     .restart_resume       (restart_resume),
     .restart_position     (restart_position),
     .restart_key          (restart_key),
+    .record_iteration     (record_iteration),
+    .record_index         (record_index),
     .mark_key             (mark_key)
   );
 

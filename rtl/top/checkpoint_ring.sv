@@ -55,6 +55,8 @@ module checkpoint_ring
   output logic                  restart_resume,
   output logic [47:0]           restart_position,
   output fetch_key_t            restart_key,
+  output logic [31:0]           record_iteration,
+  output logic [18:0]           record_index,
 
   // Logged marks, loaded into the lanes at a path reset
   output fetch_key_t [3:0]      mark_key
@@ -431,6 +433,22 @@ module checkpoint_ring
 
   assign restart_position = restart_resume ? chosen.position : '0;
   assign restart_key      = (restart_resume && chosen.key.valid) ? chosen.key : '0;
+
+  // Key of the RESUME record
+  // The record names the restart key only while RUN has stayed set since
+  // the scan that chose the checkpoint. A clear while the core runs leaves
+  // restart_key alone for the prefetch, but the record of that run then
+  // carries no key, whenever it is built.
+  logic key_kept;
+
+  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
+    if (!rst_ctrl_n)                                             key_kept <= 1'b0;
+    else if (!schedule_run)                                      key_kept <= 1'b0;
+    else if (state == R_DRAINING && log_drained && !crossed_valid) key_kept <= 1'b1;
+  end
+
+  assign record_iteration = key_kept ? restart_key.iteration : '0;
+  assign record_index     = key_kept ? restart_key.index     : '0;
 
   assign resume_checkpoint = chosen.position;
   assign resume_frame      = chosen.frame;

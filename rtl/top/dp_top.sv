@@ -427,6 +427,8 @@ module dp_top #(
   logic                           restart_resume;
   logic [47:0]                    restart_position;
   sched_pkg::fetch_key_t          restart_key;
+  logic [31:0]                    record_iteration;
+  logic [18:0]                    record_index;
   sched_pkg::fetch_key_t [3:0]    mark_key;
   logic                           mark_void;
   logic [31:0]                    resume_frame;
@@ -781,8 +783,8 @@ module dp_top #(
     .stop_position    (stop_position),
     .resume_run       (restart_resume),
     .resume_rate      (rate),
-    .resume_iteration (restart_key.iteration),
-    .resume_index     (restart_key.index),
+    .resume_iteration (record_iteration),
+    .resume_index     (record_index),
     .resume_half      (sched_active_half),
     .resume_gen       (sched_active_half ? sched_gen1 : sched_gen0),
     .resume_position  (restart_position),
@@ -859,6 +861,8 @@ module dp_top #(
     .restart_resume       (restart_resume),
     .restart_position     (restart_position),
     .restart_key          (restart_key),
+    .record_iteration     (record_iteration),
+    .record_index         (record_index),
     .mark_key             (mark_key)
   );
 

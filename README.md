@@ -135,7 +135,7 @@ unit (`runs/ooc-*.md`).
 | Reset-crossing and RUN cases cover less than the rule | `path_reset_upload` clears RUN after an upload and stops the link during one, but never clears RUN mid-injection, so a torn injection is caught only by the path reset assertion; `rerun_new_list` judges list B by its log records and does not compare the stream with the model; `auto_clear_loss` cannot see CARD_CTRL.REALIGN, since the testbench has no card on SPI |
 | The mark load's drain order rests on synchronizer depths | the load request is synchronized one stage deeper than the issue FIFOs' write pointers and clk_ctrl waits two more cycles, which the testbench asserts in every case, but simulation never resolves a stage late; a RUN clear shorter than about 7 clk_ctrl cycles would not reach the schedule path, which neither the host (one register a frame) nor the firmware can write |
 | RUN cleared during a stop after the scan | the resume is still armed, so the stream restarts at a checkpoint before the clear with a void key and void marks, and a play after that checkpoint that was applied before the stop can be applied again (review row RING10); no case covers it |
-| Ring shut after a RUN clear by a cycle count | the last checkpoint with a key of the cleared list reaches the ring before the first mark load after the clear at any core clock above 34 MHz, counted from the RTL and not asserted; a RESUME record written after a clear in a resumed run can carry the checkpoint's key until that load |
+| Ring shut after a RUN clear by a cycle count | the last checkpoint with a key of the cleared list reaches the ring before the first mark load after the clear at any core clock above 34 MHz, counted from the RTL and not asserted |
 | A lost swap report is not read before the core reset | a resume then rebuilds the resumed frame from the old bank and takes the swap at the next frame start |
 | Loss flag corner cases | a reset of clk_sram alone clears a held loss flag (only the testbench can force it), and a loss within a few clk_sram cycles of a stop that link control commands can leave LOSS_SEEN clear while the link still stops |
 | Skew fill length fixed | the first eleven words after a release are written as fill to cover the lane pipeline; the unit test catches too few words, not too many |
