@@ -48,7 +48,7 @@ $(LOG_BUILD)/tb_us2/sim: $(LOG_RTL) $(LOG_TB)
 # UNCERTAIN copies listed newest first, a retired entry held behind a
 # confirmation of its own lane, and the write side closing before it has
 # counted a flush.
-LOG_BROKEN := half_gen wrap_marker flush_count uncertain_order retired_wait capture_open
+LOG_BROKEN := half_gen wrap_marker flush_count uncertain_order retired_wait capture_open gray_sums
 
 LOG_EDIT_half_gen        := rtl/log/log_pkg.sv:s/return {TYPE_EVENT, status, lane, point, mask, tag, index, half, gen, pos, stamp};/return {TYPE_EVENT, status, lane, point, mask, tag, index, gen, half, pos, stamp};/
 LOG_EDIT_wrap_marker     := rtl/log/event_log.sv:s/assign confirm_write_en = gear_pop & (any_tag | next_wraps | resume_next);/assign confirm_write_en = gear_pop \& (any_tag | resume_next);/
@@ -56,6 +56,7 @@ LOG_EDIT_flush_count     := rtl/log/log_fifo.sv:s/flush_count     <= wr_binary -
 LOG_EDIT_uncertain_order := rtl/log/log_builder.sv:s/assign ring_data = ring\[5'\''(ring_head - listed\[4:0\] + list_step)\];/assign ring_data = ring[5'\''(ring_head - 1'\''b1 - list_step)];/
 LOG_EDIT_retired_wait    := rtl/log/log_builder.sv:s/retired_head\[lane\] = issue_valid\[lane\] & ~issue_head\[lane\].issued;/retired_head[lane] = issue_valid[lane] \& ~issue_head[lane].issued \& ~pending_tags[lane];/
 LOG_EDIT_capture_open    := rtl/log/log_fifo.sv:s/wr_open <= state_next != W_CLOSED;/wr_open <= state_next == W_OPENING || state_next == W_OPEN;/
+LOG_EDIT_gray_sums       := rtl/log/confirm_fifo.sv:s/for (int j = i; j <= A && j < i + 4; j++) sums\[i\] ^= gray\[j\];/for (int j = i; j <= A \&\& j < i + 3; j++) sums[i] ^= gray[j];/
 
 $(LOG_BUILD)/broken_%/sim: $(LOG_RTL) $(LOG_TB)
 	@mkdir -p $(@D)/rtl
@@ -81,11 +82,11 @@ log-unit-test: log-lint $(LOG_BUILD)/tb/sim $(LOG_BUILD)/tb_us2/sim $(foreach na
 	grep '^event_log ' $$log
 	@for name in $(LOG_BROKEN); do \
 	  log=$(LOG_BUILD)/broken_$$name/run.log; \
-	  if timeout 600 $(LOG_BUILD)/broken_$$name/sim +seed=1 > $$log 2>&1 && ! grep -q '^FAIL' $$log; then \
+	  if timeout 600 $(LOG_BUILD)/broken_$$name/sim +seed=1 > $$log 2>&1 && ! grep -qE '^FAIL|Assertion failed' $$log; then \
 	    echo "FAIL event_log broken copy $$name passed"; exit 1; \
 	  fi; \
-	  grep -q '^FAIL' $$log || { tail -5 $$log; echo "FAIL event_log broken copy $$name did not run"; exit 1; }; \
-	  echo "PASS event_log broken copy $$name fails: $$(grep -m1 '^ERROR' $$log | cut -c1-120)"; \
+	  grep -qE '^FAIL|Assertion failed' $$log || { tail -5 $$log; echo "FAIL event_log broken copy $$name did not run"; exit 1; }; \
+	  echo "PASS event_log broken copy $$name fails: $$(grep -m1 -E '^ERROR|Assertion failed' $$log | cut -c1-120)"; \
 	done
 
 # ============================================================================
@@ -115,9 +116,9 @@ $(LOG_OOC)/log_ring.json: $(LOG_OOC_RTL)
 .PHONY: log-ooc
 log-ooc: $(LOG_OOC)/log_ring.json
 	@for seed in $(LOG_SEEDS); do \
-	  ( nextpnr-ecp5 $(LOG_DEVICE) --out-of-context --json $< --pre-pack $(LOG_OOC)/clocks.py \
+	  ( rc=0; nextpnr-ecp5 $(LOG_DEVICE) --out-of-context --json $< --pre-pack $(LOG_OOC)/clocks.py \
 	      --seed $$seed --report $(LOG_OOC)/seed$$seed.json --log $(LOG_OOC)/seed$$seed.log \
-	      > /dev/null 2>&1; echo $$? > $(LOG_OOC)/seed$$seed.rc ) & \
+	      > /dev/null 2>&1 || rc=$$?; echo $$rc > $(LOG_OOC)/seed$$seed.rc ) & \
 	done; wait
 	@grep -E "LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|PDPW16KD" $(LOG_OOC)/stat.txt
 	@status=0; for seed in $(LOG_SEEDS); do \

@@ -34,6 +34,36 @@ module confirm_fifo #(
     return value;
   endfunction
 
+  // The write side converts the synchronized read pointer in two registered
+  // steps, so that synthesis cannot share the conversion into one XOR chain
+  // of A gates: first the XOR of each Gray bit with the three above it, then
+  // the XOR of every fourth of those sums. Together they give to_binary.
+  function automatic logic [A:0] gray_sums(input logic [A:0] gray);
+    logic [A:0] sums;
+    for (int i = 0; i <= A; i++) begin
+      sums[i] = 1'b0;
+      for (int j = i; j <= A && j < i + 4; j++) sums[i] ^= gray[j];
+    end
+    return sums;
+  endfunction
+
+  function automatic logic [A:0] sums_binary(input logic [A:0] sums);
+    logic [A:0] value;
+    for (int i = 0; i <= A; i++) begin
+      value[i] = 1'b0;
+      for (int j = i; j <= A; j += 4) value[i] ^= sums[j];
+    end
+    return value;
+  endfunction
+
+`ifndef SYNTHESIS
+  initial
+    for (int value = 0; value < 2 * DEPTH; value++)
+      assert (sums_binary(gray_sums(to_gray((A + 1)'(value)))) == (A + 1)'(value))
+        else $error("confirm_fifo: two-step Gray conversion gives %0d for %0d",
+                    sums_binary(gray_sums(to_gray((A + 1)'(value)))), value);
+`endif
+
   // ==========================================================================
   // Unit reset
   // ==========================================================================
@@ -63,13 +93,14 @@ module confirm_fifo #(
   // The write enable comes straight from the gearbox read, so every choice
   // that depends on it is made between values registered a clock earlier.
   // The room left with and without a push is computed from registers, and
-  // the read pointer used is converted and registered after its
+  // the read pointer used is converted in two registered steps after its
   // synchronizer. Both only make the port close a little early.
   logic [A:0] wr_binary;
   logic [A:0] wr_binary_plus;
   logic [A:0] wr_gray;
   logic [A:0] rd_gray;
   logic [A:0] wr_rd_gray;
+  logic [A:0] wr_rd_sums;
   logic [A:0] wr_rd_binary;
   logic [A:0] fill_now;
   logic [A:0] fill_push;
@@ -94,10 +125,12 @@ module confirm_fifo #(
       wr_binary      <= '0;
       wr_binary_plus <= (A + 1)'(1);
       wr_gray        <= '0;
+      wr_rd_sums     <= '0;
       wr_rd_binary   <= '0;
       wr_ready       <= 1'b0;
     end else begin
-      wr_rd_binary <= to_binary(wr_rd_gray);
+      wr_rd_sums   <= gray_sums(wr_rd_gray);
+      wr_rd_binary <= sums_binary(wr_rd_sums);
       wr_ready     <= open & (push ? room_push : room_now);
       if (push) begin
         wr_binary      <= wr_binary_plus;
