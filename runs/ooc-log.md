@@ -129,3 +129,31 @@ Info: Max frequency for clock   'clk_ctrl': 68.24 MHz (PASS at 67.00 MHz)
 The last row zeroes the checkpoint key when no lane holds a head or a last key, and voids the marks and the restart key while RUN is clear. It adds 20 LUT4 and no flop. Seed 1 dropped to 67.13 MHz, on the same kind of path as before, from the builder's pairing through an issue FIFO's read enable into its head register (2.75 ns of logic, 12.15 ns of routing), which the change does not touch. clk_core stayed at 100.8 to 106.2 MHz against 101.9 to 104.9 MHz before.
 
 The pair was not placed in the full design, so the effect on run 12's path is expected, not measured. The clk_core side of the ring (the key compare tree of the head samples) was not changed and stays near 100 MHz out of context.
+
+## 7. Confirmation FIFO pointer conversion
+
+`make log-ooc` was not repeated after the checkpoint ring and crossing FIFO changes that run 18 placed. Run again at commit a5ffe93, the unit missed its clk_gear target of 180 MHz on seeds 2 and 3, and nextpnr stopped with the miss. The path ran from the last stage of the read-pointer synchronizer in `confirm_fifo` through the Gray-to-binary conversion into `wr_rd_binary`. Synthesis had shared the ten XOR reductions into one serial chain, eight LUTs deep.
+
+```
+clk-to-q  0.46  0.46 Source u_log.u_confirm.u_rd_gray_sync.chain_TRELLIS_FF_Q_10.Q
+routing   0.56  1.02 Net u_log.u_confirm.wr_rd_gray[9] (68,44) -> (68,44)
+...
+ERROR: Max frequency for clock   'clk_gear': 173.46 MHz (FAIL at 180.02 MHz)
+```
+
+The write side now converts the pointer in two registered steps. The first registers the XOR of each Gray bit with the three above it, and the second the XOR of every fourth of those sums, one LUT each. The room check then uses a read pointer one clk_gear cycle older, which only closes the write port a cycle earlier. An elaboration check compares the two steps with the plain conversion for every pointer value, and the broken copy `gray_sums` of `make log-unit-test` shows that it fails. The same commit range adds the RESUME record key mask in the ring (51 LUT4 and one flop). `make log-ooc` also records nextpnr's exit code now. Under the shell's `-e` option a failing nextpnr used to leave no exit code file, so the check failed without one.
+
+The figures after routing are given in the following table (MHz, targets clk_core 90, clk_gear 180, clk_ctrl 67, clk_eth_tx 166).
+
+| Commit  | Clock      | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4  | FF    |
+|---------|------------|--------|--------|--------|--------|-------|-------|
+| a5ffe93 | clk_gear   | 192.23 | 176.03 | 173.46 | 190.33 | 3,223 | 4,096 |
+| a5ffe93 | clk_core   | 101.24 | 98.50  | 101.51 | 101.81 |       |       |
+| a5ffe93 | clk_ctrl   | 82.18  | 79.38  | 76.96  | 77.27  |       |       |
+| a5ffe93 | clk_eth_tx | 182.85 | 200.12 | 210.17 | 175.75 |       |       |
+| 4f39ca5 | clk_gear   | 217.30 | 228.31 | 246.97 | 205.30 | 3,304 | 4,107 |
+| 4f39ca5 | clk_core   | 100.62 | 104.54 | 103.39 | 97.29  |       |       |
+| 4f39ca5 | clk_ctrl   | 79.85  | 75.85  | 78.64  | 76.34  |       |       |
+| 4f39ca5 | clk_eth_tx | 194.93 | 205.00 | 198.10 | 194.17 |       |       |
+
+Every clock meets its target on every seed at 4f39ca5. The worst clk_gear path now runs from the peer-running flag of the FIFO's unit reset through the room compare's carry chain into the register that holds the RESUME marker (`resume_next`), 1.05 to 1.41 ns of logic and 2.24 to 3.11 ns of routing.
