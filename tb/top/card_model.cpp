@@ -87,6 +87,7 @@ void CardModel::hunt(uint32_t bits)
 
     if (all_locked && same_phase && last_match_[0] == samples_) {
         state_ = State::Align;
+        ++alignments_;
         bit_ = 0;
         assembling_.fill(0);
         align_words_ = run_[0];
@@ -138,6 +139,7 @@ void CardModel::word(const PairWord &word)
         if (listener_.lost)
             listener_.lost("alignment pattern during data");
         state_ = State::Align;
+        ++alignments_;
         align_words_ = 1;
         words_after_lock_ = 0;
         return;

@@ -44,6 +44,10 @@ public:
     State state() const { return state_; }
     uint64_t samples() const { return samples_; }
 
+    // Alignments entered so far, and the words of the current one
+    uint64_t alignments() const { return alignments_; }
+    uint64_t align_words() const { return align_words_; }
+
 private:
     void enter_hunt();
     void hunt(uint32_t bits);
@@ -64,6 +68,7 @@ private:
     unsigned bit_ = 0;
     PairWord assembling_{};
     uint64_t align_words_ = 0;
+    uint64_t alignments_ = 0;
     uint64_t words_after_lock_ = 0;
     unsigned zero_words_ = 0;
 };

@@ -312,6 +312,10 @@ bool load_case(const std::string &path, Case &out, std::string *error)
             if (w[2] == "stopped") {
                 event.stopped = true;
                 w.erase(w.begin() + 2);
+            } else if (w[2] == "align" && w.size() >= 6) {
+                if (!number(w[3], event.align_words) || event.align_words == 0)
+                    return bad("at W align N takes a word count above 0");
+                w.erase(w.begin() + 2, w.begin() + 4);
             }
             bool explicit_after = false;
             if (w.back() == "continue" || w.back() == "realign" || w.back() == "restart" ||

@@ -34,6 +34,7 @@ struct CaseEvent {
     unsigned half = 0;        // host schedule and table writes, swaps: half or bank
     bool unconfirmed = false; // the half must hold fetched events that are not confirmed
     bool stopped = false;     // register access once the card clock is stopped and the link down
+    uint64_t align_words = 0; // made once the card has received this many words of the next ALIGN
     int rate = -1;            // clock stop: LINK_CFG.RATE of the returning card clock
     int table_set = -1;       // host table writes: entry of Case::table_sets, else the case's tables
     uint32_t flip = 0;        // one-word table write: bits changed against the bank image

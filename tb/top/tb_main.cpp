@@ -317,8 +317,11 @@ struct Runner {
     };
     std::vector<StopCounts> stop_counts;
 
-    // Register accesses that wait for a stopped link, and the card rate after a stop
+    // Register accesses that wait for a stopped link, case events that wait
+    // for words of the next ALIGN with the card's alignment count when they
+    // fell due, and the card rate after a stop
     std::vector<tb::CaseEvent> deferred;
+    std::vector<std::pair<tb::CaseEvent, uint64_t>> align_waiting;
     int next_rate = -1;
     bool rearm_pending = false;
     bool rearm_saw_down = false;
@@ -3387,8 +3390,33 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
             r.stream_from = r.total_words;
         }
         while (r.next_event < r.c.events.size() && r.total_words >= r.stream_from + r.c.events[r.next_event].word &&
-               (!r.sink || r.stream_known))
-            start_case_event(r.c.events[r.next_event++]);
+               (!r.sink || r.stream_known)) {
+            const tb::CaseEvent &event = r.c.events[r.next_event++];
+            if (event.align_words)
+                r.align_waiting.push_back({event, r.card->alignments()});
+            else
+                start_case_event(event);
+        }
+
+        // Events timed in words of the next ALIGN
+        for (auto waiting = r.align_waiting.begin(); waiting != r.align_waiting.end();) {
+            const tb::CaseEvent &event = waiting->first;
+            bool later = r.card->alignments() > waiting->second;
+            bool aligning = r.card->state() == tb::CardModel::State::Align;
+            if (later && aligning && r.card->align_words() >= event.align_words) {
+                tb::CaseEvent now = event;
+                now.align_words = 0;
+                start_case_event(now);
+            } else if (later && !aligning && r.card->state() == tb::CardModel::State::Data) {
+                r.fail("case event at word " + std::to_string(event.word) + " waited for " +
+                       std::to_string(event.align_words) + " words of ALIGN, which ended after " +
+                       std::to_string(r.card->align_words()));
+            } else {
+                ++waiting;
+                continue;
+            }
+            waiting = r.align_waiting.erase(waiting);
+        }
 
         // Accesses that wait until the card clock has stopped and the link is down
         if (!r.deferred.empty() && !r.card_running && !core_running && !r.stop_requested) {
@@ -3428,7 +3456,7 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
             r.sink_busy_word = r.total_words;
         if ((!r.sink || r.stream_known) && r.total_words >= r.stream_from + r.c.words &&
             r.total_words >= r.sink_busy_word + kSinkSettleWords && r.next_event == r.c.events.size() &&
-            r.timed.empty())
+            r.align_waiting.empty() && r.timed.empty())
             r.stage = Stage::Quiet;
         break;
     case Stage::Quiet:
@@ -3999,6 +4027,8 @@ int main(int argc, char **argv)
         r.fail("expect disparity_change with no restart to judge");
     if (!r.deferred.empty())
         r.fail(std::to_string(r.deferred.size()) + " register accesses waited for a stopped link that never came");
+    if (!r.align_waiting.empty())
+        r.fail(std::to_string(r.align_waiting.size()) + " case events waited for an ALIGN that never came");
     if (r.checkpoints_compared)
         r.notes.push_back(std::to_string(r.checkpoints_compared) + " checkpoints compared with the model");
     if (r.check->left())
