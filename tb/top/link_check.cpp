@@ -286,9 +286,20 @@ void LinkCheck::build_model(After after)
     // its own phase lengths, so it gets a resume model of its own.
     if (resuming) {
         std::vector<dpm::TrainEvent> train = setup_.rearm ? setup_.train : std::vector<dpm::TrainEvent>{};
-        if (setup_.trained)
-            resume_model_.reset(new dpm::Link8b10bResume(tables_, config, &setup_.schedule));
-        resume_model_->restart(resume_point_, train);
+        if (list_cleared_) {
+            // Same checkpoint without the list, its key or the marks
+            dpm::ResumePoint bare = resume_point_;
+            bare.checkpoint.has_key = false;
+            bare.has_mark = {};
+            resume_model_.reset(new dpm::Link8b10bResume(tables_, config));
+            resume_model_->restart(bare, train);
+            notes_.push_back("resumed segment " + std::to_string(segments_) + " modelled without the list, "
+                             "RUN was cleared before its stream");
+        } else {
+            if (setup_.trained)
+                resume_model_.reset(new dpm::Link8b10bResume(tables_, config, &setup_.schedule));
+            resume_model_->restart(resume_point_, train);
+        }
         origin_ = resume_point_.checkpoint.position;
         ++resumes_;
         for (unsigned i = 0; i < config.align_len; ++i)

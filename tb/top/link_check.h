@@ -88,6 +88,10 @@ public:
     // The case cleared RUN, so the design's marks are not the model's
     void marks_unknown() { marks_unknown_ = true; }
 
+    // RUN is clear before the next resumed segment ends its ALIGN, so that
+    // segment plays none of the list, or RUN was set again
+    void list_cleared(bool cleared) { list_cleared_ = cleared; }
+
     // Lane position that a lane of zero skew carries in a word of the segment
     uint64_t word_position(uint64_t word) const
     {
@@ -223,6 +227,7 @@ private:
     bool left_ = false;
     bool following_ = false;
     bool marks_unknown_ = false;
+    bool list_cleared_ = false;
     uint64_t left_from_ = 0;
     uint64_t left_segment_ = 0;
     uint64_t left_words_ = 0;

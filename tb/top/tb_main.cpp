@@ -77,6 +77,7 @@ constexpr uint64_t kSinkSettleWords = 4000;  // after a training, until the firm
 constexpr double kLockTimeoutUs = 65535 / 50.0;   // link PLL lock timeout, clk_ctrl cycles
 constexpr uint64_t kReportWords = 80;        // card lock to its word lock report, with margin
 constexpr double kControlsUs = 1;            // clock-primitive control to link control's reaction
+constexpr double kClearSlackUs = 2;          // RUN clear against the build of a RESUME record
 
 // Ethernet host
 constexpr double kRxcHz = 125e6;
@@ -293,6 +294,8 @@ struct Runner {
         dpm::ResumePoint point;                    // its choice and the records the stop logged
         bool fresh = false;                        // the case expects no resume after it
         uint64_t log_stream = 0;                   // stream of the log that the run belongs to
+        double clear_us = -1;                      // first RUN clear after the report, queued
+        double clear_done_us = -1;                 // and answered
     };
     std::vector<StopLog> stop_logs;
     unsigned rate_code = 1;
@@ -811,6 +814,14 @@ host::Expect expect_status(uint8_t status, unsigned words = 0)
     return e;
 }
 
+// The RUN clear of a stop's resumed run has taken effect
+void run_clear_answered()
+{
+    for (Runner::StopLog &stop : runner->stop_logs)
+        if (stop.clear_us >= 0 && stop.clear_done_us < 0)
+            stop.clear_done_us = now_us();
+}
+
 // A checkpoint that enters the ring while a RUN clear is on its way may
 // have been taken before or after the clear
 std::function<void(const host::Response &)> run_clear_done(uint32_t addr, uint32_t value)
@@ -821,6 +832,7 @@ std::function<void(const host::Response &)> run_clear_done(uint32_t addr, uint32
         Runner &r = *runner;
         r.clear_pending = false;
         r.settled_ring = std::max(r.settled_ring, r.ring.size());
+        run_clear_answered();
     };
 }
 
@@ -1468,17 +1480,39 @@ void check_stop_resume(size_t stop_index, const host::Record &record)
     const Runner::StopLog &stop = r.stop_logs[stop_index];
     uint64_t iteration = record.wide(122, 91);
     uint64_t index = record.bits(90, 72);
+    bool zero_key = iteration == 0 && index == 0;
     bool key_ok = !stop.has_key || (iteration == stop.key.iteration && index == stop.key.index);
+
     // A half with no event leaves the checkpoint without a key
     bool no_key = stop.run_cleared && stop.empty_half;
-    if (no_key)
-        key_ok = iteration == 0 && index == 0;
+
+    // A RUN clear after the report leaves the record without a key when it
+    // takes effect before the record is built, which happens a few words
+    // before the card sees the resumed run's first stream word. A clear
+    // answered kClearSlackUs ahead of that word was made before the build,
+    // and one queued kClearSlackUs after it was made after, so a clear in
+    // between may give either key.
+    double first_us = stop.segment < r.stream_start_us.size() ? r.stream_start_us[stop.segment] : -1;
+    bool cleared_before = stop.clear_done_us >= 0 && first_us >= 0 && stop.clear_done_us + kClearSlackUs <= first_us;
+    bool cleared_near = stop.clear_us >= 0 && !cleared_before && (first_us < 0 || stop.clear_us < first_us + kClearSlackUs);
+    if (no_key || cleared_before)
+        key_ok = zero_key;
+    else if (cleared_near)
+        key_ok = key_ok || zero_key;
+
     if (record.bits(124, 123) != stop.new_rate || record.wide(62, 15) != stop.checkpoint || !key_ok ||
         record.bits(71, 71) != stop.half || record.bits(70, 63) != stop.gen) {
+        std::string ring_key = stop.has_key ? std::to_string(stop.key.iteration) + "/" + std::to_string(stop.key.index)
+                                            : std::string("any");
+        char cleared[160];
+        std::snprintf(cleared, sizeof cleared, "0/0 (RUN was cleared at %.2f us and the clear answered at %.2f us, "
+                      "ahead of the resumed run's first stream word at %.2f us)", stop.clear_us, stop.clear_done_us,
+                      first_us);
         std::string key = no_key ? "0/0 (half " + std::to_string(stop.half) + " is empty, so the checkpoint holds no key)"
-                        : stop.has_key ? std::to_string(stop.key.iteration) + "/" + std::to_string(stop.key.index)
-                                       : std::string("any");
-        char text[320];
+                        : cleared_before ? std::string(cleared)
+                        : cleared_near   ? ring_key + " or 0/0 (RUN was cleared near the resumed run's first stream word)"
+                                         : ring_key;
+        char text[480];
         std::snprintf(text, sizeof text, "log: RESUME record %s (ITERATION %llu, INDEX %llu, HALF %u), expected rate "
                       "%u, restart position %llu, key %s, half %u and generation %u", record.hex().c_str(),
                       static_cast<unsigned long long>(iteration), static_cast<unsigned long long>(index),
@@ -1486,6 +1520,7 @@ void check_stop_resume(size_t stop_index, const host::Record &record)
                       key.c_str(), stop.half, stop.gen);
         r.fail(text);
     }
+
     // The resume model plays the case's list from half 0
     if (!stop.has_point || stop.run_cleared)
         return;
@@ -1495,6 +1530,10 @@ void check_stop_resume(size_t stop_index, const host::Record &record)
         expected.words[word] = static_cast<uint32_t>(bytes[4 * word]) << 24 | bytes[4 * word + 1] << 16 |
                                bytes[4 * word + 2] << 8 | bytes[4 * word + 3];
     host::put_bits(expected, 14, 0, record.bits(14, 0));
+    if (cleared_before || (cleared_near && zero_key)) {
+        host::put_bits(expected, 122, 91, 0);
+        host::put_bits(expected, 90, 72, 0);
+    }
     if (!(expected == record))
         r.fail("log: RESUME record " + record.hex() + ", the resume model's is " + expected.hex());
 }
@@ -1760,6 +1799,11 @@ std::vector<std::string> missing_records(uint64_t word)
             if (!logged.count(entry.first))
                 missing.push_back(record_text(*entry.second) + " before the stop");
     }
+
+    // The RESUME record of every resumed run, which a run without events
+    // may leave in the log FIFO until its frame wait ends
+    for (uint64_t run = r.resume_records; run < r.check->resumes(); ++run)
+        missing.push_back("RESUME record of resumed run " + std::to_string(run + 1));
     return missing;
 }
 
@@ -1920,8 +1964,25 @@ void note_schedule_write(uint32_t addr, uint32_t value)
             r.stale_ring = r.settled_ring = r.ring.size();
             if (r.check)
                 r.check->marks_unknown();
+
+            // A resumed run whose ALIGN has not ended plays none of the list.
+            // Its model is built at that end, so a later clear before the
+            // stream cannot be followed.
+            if (r.check && !r.stop_logs.empty() && r.stop_logs.back().reported) {
+                Runner::StopLog &stop = r.stop_logs.back();
+                bool streaming = stop.segment < r.stream_start_us.size() && r.stream_start_us[stop.segment] >= 0;
+                if (stop.clear_us < 0)
+                    stop.clear_us = now_us();
+                if (r.check->segments() <= stop.segment)
+                    r.check->list_cleared(true);
+                else if (!streaming)
+                    r.fail("RUN cleared after the ALIGN of a resumed run and before its stream, which the model "
+                           "cannot follow");
+            }
         } else if (r.run_cleared) {
             r.run_half = value >> 2 & 1u;
+            if (r.check)
+                r.check->list_cleared(false);
             bool loaded = false;
             for (Runner::ListLoad &load : r.list_loads)
                 if (load.half == r.run_half) {
@@ -3182,6 +3243,8 @@ extern "C" void tb_ctrl_tick(svBit ack, unsigned int rdata, svBit *req, svBit *w
             r.gap = 1;
             if (r.current.write)
                 check_write(r.current.addr, "host", r.current.data);
+            if (r.current.write && r.current.addr == kRegSchedCtrl && !(r.current.data & 1u))
+                run_clear_answered();
             if (r.current.done)
                 r.current.done(static_cast<uint32_t>(rdata));
             if (r.after_reset_read && !r.current.write) {
