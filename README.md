@@ -83,6 +83,7 @@ unit (`runs/ooc-*.md`).
 | Two-clock unit resets | each side of the schedule path, FIFO, pulse, handshake and host register units enters reset on its own clock or with its own domain reset (joint_reset); the schedule path is asserted in every top-level case (`path_reset_upload`) |
 | Lane marks crossed by handshake | each lane compares with its own mark copy in clk_core, loaded while the schedule path is held in reset and only after every entry issued before that reset is logged; the testbench asserts both in every case, and `make tb-ring-broken` shows each assertion failing on a broken copy |
 | Schedule path out of context | sched_top alone at commit e900db6 meets clk_sram 133 MHz on seeds 1 to 4 (140.3 to 150.1), clk_core 117.7 to 124.6 (90) and clk_ctrl 150.1 to 160.8 (67) (`runs/ooc-sched.md`) |
+| Event log with the checkpoint ring out of context | `make log-ooc` at commit 4f39ca5 meets every target on seeds 1 to 4: clk_gear 205.3 to 247.0 MHz (180), clk_core 97.3 to 104.5 (90), clk_ctrl 75.9 to 79.9 (67), clk_eth_tx 194.2 to 205.0 (166) (`runs/ooc-log.md`) |
 | Defects at the pins mended, each with a case that failed before | TABLE_WRITE answers (`host_table_word`), log frame wait (`log_swap_wait`), card at another rate (`rate_after_start`), loss under a host-cleared AUTO (`auto_clear_loss`), skew fill (`skew_fill`), swap made during a stop (`swap_stop_mid_frame`), pause of a running stream (`plug_auto_pause`, in `make tb-sink-long`), RESUME on an empty half (`resume_empty_half`), list run again after a RUN clear (`rerun_new_list`), counters at a stop (`stop_confirm_counts`), schedule path reset (`path_reset_upload`), LOCK dip (`lock_dip`), RUN set again while the cleared list has events in flight (`rerun_lane_marks`), a stop soon after RUN is set again on either half (`rerun_stop_other_half`, `rerun_stop_same_half`) |
 | Every port with a pin and an I/O standard | 135 pins on 114 port bits, `tools/check_pack.py` after packing, `doc/pins.rst` |
 | Four-lane 8b/10b path at full width | lane engines, FEC, skew lines and gearbox match the model symbol for symbol in the top-level cases, at RBR and HBR |
@@ -135,7 +136,7 @@ unit (`runs/ooc-*.md`).
 | Reset-crossing and RUN cases cover less than the rule | `path_reset_upload` clears RUN after an upload and stops the link during one, but never clears RUN mid-injection, so a torn injection is caught only by the path reset assertion; `rerun_new_list` judges list B by its log records and does not compare the stream with the model; `auto_clear_loss` cannot see CARD_CTRL.REALIGN, since the testbench has no card on SPI |
 | The mark load's drain order rests on synchronizer depths | the load request is synchronized one stage deeper than the issue FIFOs' write pointers and clk_ctrl waits two more cycles, which the testbench asserts in every case, but simulation never resolves a stage late; a RUN clear shorter than about 7 clk_ctrl cycles would not reach the schedule path, which neither the host (one register a frame) nor the firmware can write |
 | RUN cleared during a stop after the scan | the resume is still armed, so the stream restarts at a checkpoint before the clear with a void key and void marks, and a play after that checkpoint that was applied before the stop can be applied again (review row RING10); no case covers it |
-| Ring shut after a RUN clear by a cycle count | the last checkpoint with a key of the cleared list reaches the ring before the first mark load after the clear at any core clock above 34 MHz, counted from the RTL and not asserted; a RESUME record written after a clear in a resumed run can carry the checkpoint's key until that load |
+| Ring shut after a RUN clear by a cycle count | the last checkpoint with a key of the cleared list reaches the ring before the first mark load after the clear at any core clock above 34 MHz, counted from the RTL and not asserted |
 | A lost swap report is not read before the core reset | a resume then rebuilds the resumed frame from the old bank and takes the swap at the next frame start |
 | Loss flag corner cases | a reset of clk_sram alone clears a held loss flag (only the testbench can force it), and a loss within a few clk_sram cycles of a stop that link control commands can leave LOSS_SEEN clear while the link still stops |
 | Skew fill length fixed | the first eleven words after a release are written as fill to cover the lane pipeline; the unit test catches too few words, not too many |
