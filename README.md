@@ -84,7 +84,7 @@ unit (`runs/ooc-*.md`).
 | Lane marks crossed by handshake | each lane compares with its own mark copy in clk_core, loaded while the schedule path is held in reset and only after every entry issued before that reset is logged; the testbench asserts both in every case, and `make tb-ring-broken` shows each assertion failing on a broken copy |
 | Schedule path out of context | sched_top alone at commit e900db6 meets clk_sram 133 MHz on seeds 1 to 4 (140.3 to 150.1), clk_core 117.7 to 124.6 (90) and clk_ctrl 150.1 to 160.8 (67) (`runs/ooc-sched.md`) |
 | Event log with the checkpoint ring out of context | `make log-ooc` at commit 4f39ca5 meets every target on seeds 1 to 4: clk_gear 205.3 to 247.0 MHz (180), clk_core 97.3 to 104.5 (90), clk_ctrl 75.9 to 79.9 (67), clk_eth_tx 194.2 to 205.0 (166) (`runs/ooc-log.md`) |
-| Defects at the pins mended, each with a case that failed before | TABLE_WRITE answers (`host_table_word`), log frame wait (`log_swap_wait`), card at another rate (`rate_after_start`), loss under a host-cleared AUTO (`auto_clear_loss`), skew fill (`skew_fill`), swap made during a stop (`swap_stop_mid_frame`), pause of a running stream (`plug_auto_pause`, in `make tb-sink-long`), RESUME on an empty half (`resume_empty_half`), list run again after a RUN clear (`rerun_new_list`), counters at a stop (`stop_confirm_counts`), schedule path reset (`path_reset_upload`), LOCK dip (`lock_dip`), RUN set again while the cleared list has events in flight (`rerun_lane_marks`), a stop soon after RUN is set again on either half (`rerun_stop_other_half`, `rerun_stop_same_half`) |
+| Defects at the pins mended, each with a case that failed before | TABLE_WRITE answers (`host_table_word`), log frame wait (`log_swap_wait`), card at another rate (`rate_after_start`), loss under a host-cleared AUTO (`auto_clear_loss`), skew fill (`skew_fill`), swap made during a stop (`swap_stop_mid_frame`), pause of a running stream (`plug_auto_pause`, in `make tb-sink-long`), RESUME on an empty half (`resume_empty_half`), list run again after a RUN clear (`rerun_new_list`), counters at a stop (`stop_confirm_counts`), schedule path reset (`path_reset_upload`), LOCK dip (`lock_dip`), RUN set again while the cleared list has events in flight (`rerun_lane_marks`), a stop soon after RUN is set again on either half (`rerun_stop_other_half`, `rerun_stop_same_half`), RESUME key after a RUN clear while a resumed run retrains (`resume_clear_in_training`) |
 | Every port with a pin and an I/O standard | 135 pins on 114 port bits, `tools/check_pack.py` after packing, `doc/pins.rst` |
 | Four-lane 8b/10b path at full width | lane engines, FEC, skew lines and gearbox match the model symbol for symbol in the top-level cases, at RBR and HBR |
 | One 128b/132b lane over the 20 pairs | builder with FEC and the 264-to-160 gearbox match the model word for word in the UHBR10 cases |
