@@ -22,7 +22,8 @@ written, and rows I1 to I4 were found while the reference model, the RTL and
 the testbench were written. Rows RING1 to RING5 come from the review of the
 plan that moved the checkpoint ring into LUT RAM, held the marks as fetch
 keys and moved the RESUME record to the gearbox read, rows RING6 to
-RING10 from the review of the lane mark load, rows TU1 to TU3 from
+RING10 from the review of the lane mark load, row RING11 from a case run
+after that review, rows TU1 to TU3 from
 the review of the plan for the transfer-unit table, and rows P1 to P3 from
 the review of the plan for the pixel formats and the pattern unit. Each row gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. A test
@@ -414,6 +415,17 @@ The findings are listed in the following table.
      - medium
      - None. The README lists it.
      - No case.
+   * - RING11
+     - HBR, FEC on, AUTO, ALIGN_LEN 4,000. The card clock stops near lane
+       position 6,400, and RUN is cleared 600 words into the resumed run's
+       ALIGN and left clear. The restart key stays valid for the prefetch
+       until the next mark load, so the RESUME record names the key of the
+       cleared list's checkpoint at 6,144 (0/16).
+     - low
+     - The RESUME record takes the restart key only while RUN has stayed
+       set since the scan that chose the checkpoint. The prefetch's key is
+       unchanged.
+     - tests/cases/top/resume_clear_in_training.case (exists).
    * - TU1
      - A fresh stream at the register defaults (ALIGN_LEN 1,024, TPS1_LEN
        and TPS2_LEN 256) with H_ACTIVE 4,096, TU_SIZE 32, LINE_SYMS 65,528

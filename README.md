@@ -64,9 +64,10 @@ folder and starts empty on a clean checkout.
 
 ## Status
 
-Figures below come from place and route run 18 (`runs/pnr-18.md`), which
-placed commit e900db6, from the coverage, four-state and netlist runs at
-commit 2aa0bf8, whose RTL and firmware are those of e900db6, from the full-length runs at commit 1c77600
+Figures below come from place and route run 19 (`runs/pnr-19.md`), which
+placed commit 4f39ca5, from the four-state, netlist and sink runs at commit
+4a751e6 and the coverage run at commit 275c7ef, whose RTL and firmware are
+those of 4f39ca5, from the full-length runs at commit 1c77600
 (`runs/full-length.md`, not run again since), from earlier release checks
 where a row names its commit, and from the CI checks at the commit that
 last changed this file.
@@ -77,7 +78,7 @@ unit (`runs/ooc-*.md`).
 
 | Item | Figure or evidence |
 |---|---|
-| Every clock on the committed seed and three others | seeds 1 to 4: clk_core 86.0 to 89.4 MHz (67.5), clk_gear 162.5 to 182.0 (135), clk_sram 115.4 to 125.7 (100), clk_eth_tx 150.9 to 160.5 (125), clk_eth_rx 173.4 to 197.4 (125), clk_ctrl 60.4 to 61.2 (50), `runs/pnr-18.md` |
+| Every clock on the committed seed and three others | seeds 1 to 4: clk_core 85.9 to 94.0 MHz (67.5), clk_gear 149.9 to 180.2 (135), clk_sram 109.8 to 124.7 (100), clk_eth_tx 149.8 to 166.3 (125), clk_eth_rx 167.4 to 203.3 (125), clk_ctrl 59.2 to 61.0 (50), `runs/pnr-19.md` |
 | No hold violation on any seed | nextpnr's hold analysis after routing, counted by `tools/pnr_summary.py`; `make hold-check-test` shows the analysis fires |
 | Routed clock crossings bounded, and no asynchronous clear sampled from another clock | every endpoint of every clock pair bounded from the detailed timing report, exempt only behind gearing_hold, behind the restart key (asserted in every top-level case) and at the asynchronous reset of a synchronizer chain; the clear rule follows every asynchronous reset through the flops it clears and finds nothing on any seed of run 18; `make pnr-crossing-test` shows a real path behind an exempt one failing, and a unit reset asserted from another clock failing the clear rule |
 | Two-clock unit resets | each side of the schedule path, FIFO, pulse, handshake and host register units enters reset on its own clock or with its own domain reset (joint_reset); the schedule path is asserted in every top-level case (`path_reset_upload`) |
@@ -105,16 +106,16 @@ unit (`runs/ooc-*.md`).
 | SRAM write hold | +0.644 ns with a 40-step output delay in the I/O logic of every SRAM output (25 ps a step assumed), checked after packing |
 | Host protocol and bank swap model-checked | `make model`, `runs/model-murphi.md`, traces replayed in CI |
 | Bit-exact model with independent unit tests | 130 cases in `make model-test` and 2 in `make model-test-failing`, those of the transfer-unit table, the pixel formats and the 128b/132b resume written from the specification alone |
-| Line coverage of the RTL | 96.7% of 4,943 lines over 88 cases at commit 2aa0bf8, threshold 90%, the two failing cases left out (`runs/verif-coverage.md`) |
-| Smoke case on the synthesized netlist | `fec_on` passes at commit 2aa0bf8 (`runs/verif-gate.md`) |
-| Four-state power-up and reset | every output known after reset in Icarus at commit 2aa0bf8, 34,036 checks (`runs/verif-fourstate.md`) |
+| Line coverage of the RTL | 96.6% of 4,965 lines over 89 cases at commit 275c7ef, threshold 90%, the two failing cases left out (`runs/verif-coverage.md`) |
+| Smoke case on the synthesized netlist | `fec_on` passes at commit 4a751e6 (`runs/verif-gate.md`) |
+| Four-state power-up and reset | every output known after reset in Icarus at commit 4a751e6, 34,036 checks (`runs/verif-fourstate.md`) |
 | Planted faults caught by CI | `tests/cases/mutants.tsv`, rows in RTL and in the LPF, and broken copies of the host, log, bank, sequencer, pattern and review checks |
 
 ### Known issues
 
 | Issue | Reason |
 |---|---|
-| clk_ctrl short of a third of margin at full size | 60.4 to 61.2 MHz in run 18 against a 50 MHz target; the worst path runs in the event log's issue logic, 13.2 to 13.8 ns of it routing |
+| clk_ctrl short of a third of margin at full size | 59.2 to 61.0 MHz in run 19 against a 50 MHz target; the worst path runs in the event log's issue logic, 13.7 to 14.2 ns of it routing |
 | 8b/10b resume not complete | not built are the bank at a checkpoint with swaps and half switches taken again (`swap_then_reseat` fails in `make review-failing`: SETTLING is cleared at the stop, so bank 0 accepts a table write), the rule for a key whose activation is done, and the write rule of the replay window; RESUME takes HALF and GEN from the active half (review row RING4), and no case stops across a half switch (RING1) |
 | 128b/132b resume not built in the RTL | specified and modelled (`LinkUhbrResume`); `uhbr_clock_resume` fails in `make tb-waiting` and the long case `uhbr_reseat` fails, because dp_top restarts the 128b/132b stream at position 0 |
 | Model and specification disagree on the 128b/132b uncertain window | two unit tests written from the specification fail in `make model-test-failing`: the model counts the 24 words back from the confirmation horizon, the specification from the stop |
@@ -143,6 +144,6 @@ unit (`runs/ooc-*.md`).
 | A clk_ctrl reset loses the records in the log frame buffer uncounted | the GAP record with CAUSE 3 marks it |
 | Interface budgets are not checked by a tool | nextpnr does not time paths to or from ports; the budgets in `doc/timing.rst` are derived by hand from the timing model |
 | 128b/132b builder above its estimate | 7,306 LUT4 against 6,000 (`runs/ooc-uhbr.md`) |
-| LUT and EBR totals below the estimates | 47,029 packed LUT cells and 75 EBR in run 18 against about 49,000 LUTs and 138 EBR, without the pattern unit; nothing is padded |
+| LUT and EBR totals below the estimates | 47,061 packed LUT cells and 75 EBR in run 19 against about 49,000 LUTs and 138 EBR, without the pattern unit; nothing is padded |
 | DCSC select encoding and the ECLKSYNCB stop, CLKDIVF reset order not confirmed from a Lattice document | taken from public descriptions of the primitives |
 | Card SPI register set, AUX polarity, DPCD LT_FAILED and the 128b/132b training interval formula assumed | the card's interface is not documented; the DPCD facts come from public descriptions |

@@ -105,3 +105,8 @@ The run at commit 2aa0bf8, whose RTL and firmware are those of commit
 e900db6 placed by run 18, used `COV_CASES` without the same two failing
 cases. The new unit sched_marks.sv is at 90.3% (28 of 31 lines), and
 checkpoint_ring.sv at 98.0%.
+
+The run at commit 275c7ef, whose RTL and firmware are those of commit
+4f39ca5 placed by run 19, used `COV_CASES` without the same two failing
+cases and reached 96.6% of 4,965 lines over 89 cases. confirm_fifo.sv is
+at 92.6% (50 of 54 lines) and checkpoint_ring.sv at 98.0%.

@@ -15,7 +15,8 @@ commit 0682346, with the two-clock unit resets, the held loss flag, the
 pause stop and the skew fill in; its RTL and firmware are those of commit
 8d17253, which run 15 placed. The target took 6 min 15 s. At commit
 7940127, placed by run 16, it passes with the same 34,036 checks, and so
-it does at commit 2aa0bf8, whose RTL and firmware run 18 placed (e900db6).
+it does at commit 2aa0bf8, whose RTL and firmware run 18 placed (e900db6),
+and at commit 4a751e6, whose RTL and firmware run 19 placed (4f39ca5).
 
 The run of commit d87c17d:
 

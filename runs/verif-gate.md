@@ -26,7 +26,9 @@ gate PASS  top fec_on                   6040 words, 93734 codes, 11 faults seen,
 ```
 
 At commit 7940127, placed by run 16, it passes again, and so it does at commit
-2aa0bf8, whose RTL and firmware are those of e900db6, placed by run 18.
+2aa0bf8, whose RTL and firmware are those of e900db6, placed by run 18, and
+at commit 4a751e6, whose RTL and firmware are those of 4f39ca5, placed by
+run 19 (17.3 s).
 
 ```
 gate PASS  top fec_on                   6040 words, 93734 codes, 11 faults seen, 21.2 s

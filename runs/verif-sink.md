@@ -1,6 +1,6 @@
 # Sink cases on AUX and hot-plug, and their broken copies
 
-The top-level testbench has a DisplayPort sink on the AUX and HPD pins (tb/top/aux_sink.cpp), and the control firmware trains the link through it. Every case below was run at commit cb7e95e, in `make coverage` and, for the first four, in `make ci`.
+The top-level testbench has a DisplayPort sink on the AUX and HPD pins (tb/top/aux_sink.cpp), and the control firmware trains the link through it. Every case below was run at commit cb7e95e, in `make coverage` and, for the first four, in `make ci`. `make tb-sink-long` passed all seven of its cases again at commit 4a751e6, whose RTL and firmware run 19 placed (4f39ca5), in 5 min 30 s at four jobs.
 
 ## Cases
 
