@@ -135,6 +135,7 @@ unit (`runs/ooc-*.md`).
 | A record that arrives while a swap acknowledgement is sent waits a little over 100 us | the log timer starts when the record enters the frame buffer, after the acknowledgement frame; the testbench's frame-wait check allows 116.2 us and has no lower bound |
 | The testbench's resume model does not know that a checkpoint reaches the ring four clk_core cycles after its block start | `plug_auto_pause` runs its card at -70 ppm, because at +25 ppm the stop falls in that window and the design restarts one checkpoint earlier than the model |
 | Reset-crossing and RUN cases cover less than the rule | `path_reset_upload` clears RUN after an upload and stops the link during one, but never clears RUN mid-injection, so a torn injection is caught only by the path reset assertion; `rerun_new_list` judges list B by its log records and does not compare the stream with the model; `auto_clear_loss` cannot see CARD_CTRL.REALIGN, since the testbench has no card on SPI |
+| RESUME key check near the record's build | the testbench accepts either key for a RUN clear within 2 us of the resumed run's first stream word, a margin estimated for the host's answer and the build a few words ahead, not derived from the RTL; a RUN clear between the end of a resumed run's ALIGN and its stream cannot be modelled and fails the case, so no case places one there |
 | The mark load's drain order rests on synchronizer depths | the load request is synchronized one stage deeper than the issue FIFOs' write pointers and clk_ctrl waits two more cycles, which the testbench asserts in every case, but simulation never resolves a stage late; a RUN clear shorter than about 7 clk_ctrl cycles would not reach the schedule path, which neither the host (one register a frame) nor the firmware can write |
 | RUN cleared during a stop after the scan | the resume is still armed, so the stream restarts at a checkpoint before the clear with a void key and void marks, and a play after that checkpoint that was applied before the stop can be applied again (review row RING10); no case covers it |
 | Ring shut after a RUN clear by a cycle count | the last checkpoint with a key of the cleared list reaches the ring before the first mark load after the clear at any core clock above 34 MHz, counted from the RTL and not asserted |
